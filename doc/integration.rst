@@ -1,0 +1,221 @@
+=====================
+fdeq_lane integration
+=====================
+
+``fdeq_lane`` is one hardened lane of the frequency-domain front-end
+correction. The module DSP stacks 96 of them in a column, and each lane is
+built flat on ASAP7 and handed over as a macro. The ports and registers are
+specified in the interface document (``interface.rst``), and the outline and
+timing plan in the plan (``plan.rst``).
+
+
+Abutment
+========
+
+The lane is a 6:1 rectangle with its long axis east to west. Sister lanes abut
+its north and south edges at the fixed pitch of the stack, so these long edges
+carry no pins and the top routes no signals over the lane. Inputs arrive on the
+west edge and corrected samples leave on the east edge, toward the dispersion
+equalizer that abuts the lane.
+
+A sister lane can be placed in R0 or mirrored north to south (MX) at the same
+x position. The lane's supply straps on M9 run north to south, so they line up
+from lane to lane in either orientation.
+
+
+Pins
+====
+
+All signal pins are on M4 and M6. Their exact positions are in the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``, the sample
+       input (``in_*``), the AXI4-Lite port (``s_axi_*``), ``scan_en``,
+       ``scan_in[15:0]``
+     - 161
+   * - east
+     - the corrected output (``out_*``), ``scan_out[15:0]``
+     - 58
+   * - north, south
+     - none
+     - 0
+
+The supply pins are the lane's M9 straps, for ``VDD`` and ``VSS``.
+
+
+Clocks
+======
+
+``clk_cfg`` is ``clk_core`` divided by two at the top, and the two must reach
+the lane's ports with their rising edges aligned. The lane's SDC defines each
+clock on its own port with that phase, and times the paths between them as
+synchronous paths. The tightest of them has one ``clk_core`` period.
+
+Inside the lane, the ``clk_cfg`` tree is built to the insertion delay of
+``clk_core`` at the crossing registers, within 30 ps. Skew between the two
+clock ports at the top adds to that, so the top must keep it within the setup
+and hold slack of the crossing paths, which the lane's run records list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Mode
+     - ``clk_core``
+     - ``clk_cfg``
+     - Use
+   * - functional
+     - 888.89 ps
+     - 1777.78 ps
+     - normal operation
+   * - scan shift
+     - 10 ns
+     - 10 ns
+     - shift through the 16 scan chains, ``scan_en`` high
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. Hold is
+also checked at the fast corner.
+
+
+Port budgets
+============
+
+Each delay is the time outside the lane, counted from the mean clock arrival
+at the lane's port registers. The minimum delay is 0 ps for every port. Every
+input is driven by a ``BUFx2_ASAP7_75t_L``, and every output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 16 23 23
+
+   * - Ports
+     - Clock
+     - Input delay, max
+     - Output delay, max
+   * - ``in_*`` (from the distributor at the far end of the column)
+     - ``clk_core``
+     - 445 ps
+     - 
+   * - ``out_*`` (into the abutting equalizer)
+     - ``clk_core``
+     - 
+     - 355 ps
+   * - ``s_axi_*``, ``rst_cfg_n``
+     - ``clk_cfg``
+     - 800 ps
+     - 800 ps
+   * - ``rst_core_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - 445 ps
+     - 355 ps
+   * - every port, scan shift mode
+     - both
+     - 2.5 ns
+     - 2.5 ns
+
+
+Power and IR drop
+=================
+
+The static IR drop must stay within 2% of the supply on each rail, from the
+chip's supply to the cells. The lane and the top share it, because their drops
+add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Level
+     - Share of the static IR drop
+   * - lane, from its M9 pins to its cells
+     - 1.0%
+   * - top, from the chip's supply to the lane's M9 pins
+     - 1.0%
+
+The lane's analysis feeds each rail over its M9 pins, with the workload's
+activity, 3.0 mW for each 64x64 macro and 2.0 mW for each 32x46 macro. The
+lane's sign-off holds it to the full 2%. If the lane's figure ends above 1.0%,
+the top's share is 2% less that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Plan
+     - Measured
+   * - Lane power, functional mode
+     - 
+     - set at integration
+   * - Static IR drop of the lane, worst rail
+     - 1.0%
+     - set at integration
+
+
+Hand-off views
+==============
+
+The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - layout of the routed lane, with each SRAM macro as an empty cell of the
+       macro's name
+   * - LEF
+     - outline, pins, supply pins on M9 and routing obstructions
+   * - Liberty
+     - timing model of the lane at SS (0.63 V, 100 °C) and at FF (0.77 V,
+       0 °C)
+   * - Netlist
+     - Verilog netlist of the routed lane, scan chains stitched, macros as
+       instances
+   * - SPEF
+     - parasitics extracted from the routed lane, for flat timing at the top
+   * - SDC
+     - the lane's constraints, functional and scan shift modes
+
+
+SRAM macros
+===========
+
+The eight macros are the kit's ``fakeregfile_64x64`` and
+``fakeregfile_32x46`` abstracts. They have a LEF and a typical-only Liberty
+view, and no layout. In the lane's GDS they are black boxes, which the chip team
+replaces with memories of the same size, pins and timing.
+
+Timing through the macros rests on the typical view, derated by 10% at every
+corner. The lane's slack figures, its Liberty views, its power and its IR drop
+are therefore estimates wherever a macro takes part.
+
+
+Latency
+=======
+
+A sample's delay from its input beat to its corrected output beat is constant.
+The downstream timing-recovery loop budgets it, and the top merges all lanes on
+a fixed schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - Plan
+     - Measured
+   * - Latency, ``clk_core`` cycles
+     - 184
+     - 164
+     - set at integration

@@ -1,0 +1,583 @@
+===================
+fdeq_lane interface
+===================
+
+The lane has a sample input on ``clk_core``, a corrected output on
+``clk_core``, an AXI4-Lite configuration port on ``clk_cfg``, a reset for each
+clock, and scan ports. The arithmetic, the latency and the internal schedule
+are in the plan (``plan.rst``).
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 12 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - data path clock
+   * - ``clk_cfg``
+     - in
+     - 1
+     - 
+     - configuration clock, ``clk_core`` divided by two, rising edges aligned
+   * - ``rst_core_n``
+     - in
+     - 1
+     - ``clk_core``
+     - synchronous reset of the core side, active low
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - ``clk_cfg``
+     - synchronous reset of the AXI slave, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - input beat valid
+   * - ``in_block_start``
+     - in
+     - 1
+     - ``clk_core``
+     - first beat of a block, counted only with ``in_valid``
+   * - ``in_i0``, ``in_q0``
+     - in
+     - 8 each
+     - ``clk_core``
+     - sample 0 of the beat (the earlier sample), two's complement
+   * - ``in_i1``, ``in_q1``
+     - in
+     - 8 each
+     - ``clk_core``
+     - sample 1 of the beat
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - output beat valid
+   * - ``out_block_start``
+     - out
+     - 1
+     - ``clk_core``
+     - first beat of an output block
+   * - ``out_i0``, ``out_q0``
+     - out
+     - 10 each
+     - ``clk_core``
+     - corrected sample 0, zero while ``out_valid`` is low
+   * - ``out_i1``, ``out_q1``
+     - out
+     - 10 each
+     - ``clk_core``
+     - corrected sample 1, zero while ``out_valid`` is low
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1
+     - ``clk_cfg``
+     - write address handshake
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - ``clk_cfg``
+     - write byte address
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1
+     - ``clk_cfg``
+     - write data handshake
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``clk_cfg``
+     - write data
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``clk_cfg``
+     - write strobes, which must be 0xF
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1
+     - ``clk_cfg``
+     - write response handshake
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``clk_cfg``
+     - write response, zero while ``s_axi_bvalid`` is low
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1
+     - ``clk_cfg``
+     - read address handshake
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - ``clk_cfg``
+     - read byte address
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1
+     - ``clk_cfg``
+     - read data handshake
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``clk_cfg``
+     - read data, zero while ``s_axi_rvalid`` is low
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - ``clk_cfg``
+     - read response, zero while ``s_axi_rvalid`` is low
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable and test enable of every clock gate, low in
+       functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - scan chain inputs, connected by the layout flow
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - scan chain outputs, low in the RTL and connected by the layout flow
+
+The AXI4-Lite port has no PROT signals. Responses are OKAY (0b00) and SLVERR
+(0b10).
+
+
+Sample stream
+=============
+
+Blocks
+------
+
+A block carries 48 new samples in 24 consecutive valid beats. The beat with
+``in_block_start`` is beat 0. The 64 samples x[0..63] of a block are built as
+follows.
+
+* x[0..15] are x[48..63] of the previous accepted block, or zero for the first
+  block accepted after a core reset.
+* x[16+2t] is sample 0 of beat t, and x[17+2t] is sample 1 of beat t, for t in
+  [0, 24).
+
+While the stream runs, you give a block start every 32 cycles, and the eight
+cycles after beat 23 carry no valid beat. A frame of 32 cycles without a block
+start is idle. The lane keeps its overlap samples across idle frames.
+
+Output
+------
+
+Every good block gives 24 output beats in consecutive cycles, with
+``out_block_start`` on beat 0. Output beat t carries the corrected values of
+input beat t, and it leaves a fixed latency after it (see the plan). An idle
+frame or a bad block gives no valid output beat in its place. The output data
+ports are zero in every cycle in which ``out_valid`` is low.
+
+Framing rules
+-------------
+
+Let T be the cycle of the last accepted block start and d = cycle - T.
+``in_block_start`` counts only in a cycle with ``in_valid`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Cycle
+     - Expected
+     - Otherwise
+   * - no block accepted since the core reset
+     - a beat with ``in_block_start``, which is accepted and sets T
+     - a valid beat without a start is ignored and not counted
+   * - d in 1 to 23
+     - a valid beat without a start
+     - a missing beat is an error, the block is bad and the beat's samples are
+       zero. A beat with a start is an off-grid start, an error, not accepted,
+       and the block is bad. Its samples are used as beat d.
+   * - d in 24 to 31
+     - no valid beat
+     - a valid beat is an error and the block is bad. A start there is not
+       accepted, and the beat's samples are dropped.
+   * - d of 32 or more
+     - a beat with a start, which is accepted and sets T, or no valid beat
+     - a valid beat without a start is an error, and no block is made bad
+
+The framing error counter adds one for each cycle that breaks one or more of
+these rules. It stops at 0xFFFF.
+
+A bad block is still transformed, and it updates the overlap store as received,
+with zeros for its missing samples. Only its output is suppressed. After an
+idle frame any start is accepted and sets a new grid.
+
+
+Registers
+=========
+
+Addresses are byte addresses. Registers are 32 bits wide and little endian.
+Every write needs ``s_axi_wstrb`` = 0xF. A write with any other strobe gets
+SLVERR and does nothing. Reserved bits read 0, and written values in them are
+ignored. The reset value is the value after a reset of both domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+   * - 0x000
+     - ID
+     - read only
+     - 0x4644_5131
+   * - 0x004
+     - STATUS
+     - read only, bit 3 write 1 to clear
+     - 0x0000_0008
+   * - 0x008
+     - SWAP
+     - write only, reads 0
+     - 
+   * - 0x010
+     - MATRIX0
+     - read and write
+     - 0x0000_0400 (m00 = 1024, m01 = 0)
+   * - 0x014
+     - MATRIX1
+     - read and write
+     - 0x0400_0000 (m10 = 0, m11 = 1024)
+   * - 0x020
+     - FRAME_ERRORS
+     - read only, any write clears
+     - 0
+   * - 0x024
+     - SAT_FORWARD
+     - read only, any write clears
+     - 0
+   * - 0x028
+     - SAT_WEIGHT
+     - read only, any write clears
+     - 0
+   * - 0x02C
+     - SAT_INVERSE
+     - read only, any write clears
+     - 0
+   * - 0x030
+     - SAT_MATRIX
+     - read only, any write clears
+     - 0
+   * - 0x800 + 8k
+     - COEF_A[k]
+     - write only, reads 0
+     - not reset
+   * - 0x804 + 8k
+     - COEF_B[k]
+     - write only, reads 0
+     - not reset
+
+Fields
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 20 50
+
+   * - Register
+     - Bits
+     - Field
+     - Meaning
+   * - STATUS
+     - 0
+     - ``active_page``
+     - coefficient page that the weighting uses
+   * - STATUS
+     - 1
+     - ``swap_pending``
+     - a swap waits for the next block boundary of the weighting
+   * - STATUS
+     - 2
+     - ``swap_target``
+     - page named by the last SWAP write that took effect
+   * - STATUS
+     - 3
+     - ``core_reset``
+     - set when the AXI side sees the core's reset flag, sticky until you
+       write 1 to it or ``rst_cfg_n`` is asserted
+   * - SWAP
+     - 0
+     - ``page``
+     - page to activate
+   * - MATRIX0
+     - 12:0, 28:16
+     - ``m00``, ``m01``
+     - matrix values, two's complement, value / 1024
+   * - MATRIX1
+     - 12:0, 28:16
+     - ``m10``, ``m11``
+     - matrix values, two's complement, value / 1024
+   * - counters
+     - 15:0
+     - count
+     - events since the last clear, stops at 0xFFFF
+   * - COEF_A[k], COEF_B[k]
+     - 12:0, 28:16
+     - ``re``, ``im``
+     - A[k] or B[k] of the shadow page, two's complement, value / 1024
+
+The matrix fields read back as written, 13 bits without sign extension. The
+coefficient registers exist for k in [0, N), which is 0x800 to 0x9FC at
+N = 64. The counters are specified in the plan, the framing error counter
+above.
+
+A write to ID gets SLVERR and does nothing. Any address not in the table, and
+any address whose two low bits are not zero, is an error. A read of it returns
+0 with SLVERR, and a write gets SLVERR and does nothing.
+
+
+AXI behaviour
+=============
+
+The slave takes one write and one read at a time.
+
+* ``s_axi_awready`` and ``s_axi_wready`` rise together, and only in a cycle in
+  which ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high. The address and
+  the data are always taken in the same cycle.
+* ``s_axi_arready`` is high only while no read response is pending. The read
+  data follows one ``clk_cfg`` cycle after the read address handshake.
+* ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high, with their data, until
+  ``s_axi_bready`` or ``s_axi_rready`` is high.
+* Reads never need the core side. They are served whenever ``rst_cfg_n`` is
+  high, also while the core is in reset.
+
+A write to STATUS, to ID, to an unmapped address, or one whose strobe is wrong
+is completed by the AXI side alone. Writes to SWAP, MATRIX0, MATRIX1, the
+counters and the coefficient registers need the core side. They are answered
+once the core has acted.
+
+Writes are held (``s_axi_awready`` and ``s_axi_wready`` low) as follows. The
+hold depends on the address only, so a write with a wrong strobe to a held
+address waits like any other and then gets SLVERR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Writes to
+     - Held while
+   * - every address
+     - ``rst_cfg_n`` is low, or the response of the previous write has not
+       been taken yet, or the core has not dropped its acknowledge of the
+       previous request
+   * - SWAP, MATRIX0, MATRIX1, counters, COEF_A, COEF_B
+     - also while ``rst_core_n`` is low at a ``clk_cfg`` edge, or the core's
+       reset flag is up
+   * - COEF_A, COEF_B
+     - also while ``swap_pending`` is 1
+
+
+Requests to the core side
+=========================
+
+An accepted write that needs the core side becomes a request, a level held by
+the AXI side until the core acknowledges it. The two clocks are synchronous, so
+the request and the acknowledge need no synchronizer.
+
+1. The AXI side raises the request with the write's address and data.
+2. The core acts on the request when the request is high, the core has seen it
+   low since its own reset ended, its reset flag is low, and it has not yet
+   acknowledged this request. It performs the write and raises the acknowledge.
+3. When the AXI side sees the acknowledge, it sends the response with OKAY and
+   drops the request.
+4. The core drops the acknowledge when it sees the request low. The AXI side
+   accepts no further write until it sees the acknowledge low.
+
+The core side keeps a sticky reset flag, which is set while ``rst_core_n`` is
+low. For its first two cycles after the reset the core ignores the clear pulse
+from the AXI side. After that it clears the flag on that pulse. The AXI side
+sends a clear pulse of one ``clk_cfg`` cycle whenever it sees the flag high and
+did not send one in the previous cycle, and it sets STATUS.core_reset each time.
+
+If the AXI side sees the flag while it waits for the acknowledge, it sends the
+response with SLVERR and drops the request. Such a write has acted at most
+once. It has not acted if it was pending across the core reset, and it has
+acted once if the core served it in the cycle just before the reset. This holds
+for a core reset as short as one ``clk_core`` cycle, at either phase of
+``clk_cfg``.
+
+Every write is idempotent, so after a core reset you repeat each write that
+ended in SLVERR. An OKAY response means that the write has acted exactly once.
+
+
+Page swap
+=========
+
+The coefficients are held in two pages. The weighting reads the active page,
+and coefficient writes go to the other one, the shadow page. A SWAP write names
+the page to activate.
+
+When the core acts on a SWAP write that names the shadow page, it sets
+``swap_target`` to that page and ``swap_pending`` to 1. The swap is applied at
+the next block boundary of the weighting, or at once if no block is being read
+by the weighting. ``active_page`` then takes the target and ``swap_pending``
+returns to 0. A block's weighting reads take 32 cycles, so a swap stays pending
+for at most one block's reads, even if the stream stops.
+
+The write response follows as soon as the core has acted, without waiting for
+the swap to apply. If no block is in the weighting, a STATUS read accepted
+after the response shows the new active page and ``swap_pending`` low.
+
+Every block is weighted with one page. The block boundary is the block's first
+weighting read, a fixed number of cycles after its ``in_block_start`` beat
+(see the latency table in the plan). A block whose boundary comes before the
+SWAP write is accepted uses the old page. A block whose boundary comes after the
+write's response uses the new page. A block in between can use either.
+
+After power-on the coefficient memories hold unknown values, and the active
+page is 0. You load page 1, write SWAP with page 1, and then load page 0 as the
+new shadow page.
+
+
+Matrix update
+=============
+
+The matrix values change when the core acts on a MATRIX0 or MATRIX1 write. A
+block uses the values held when its first beat enters the matrix stage, a fixed
+number of cycles before its first output beat (see the latency table in the
+plan). A block whose first beat enters before the write is accepted uses the
+old values, and a block that enters after the response uses the new ones. A
+block in between can use either, never a mix of the two.
+
+The two rows are separate writes. A block that enters between the MATRIX0 write
+and the MATRIX1 write uses the new first row and the old second row. If no
+block may see that mix, you change the matrix while the stream is stopped.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Reset
+     - Effect
+     - Minimum width
+   * - ``rst_core_n`` alone
+     - Flushes the data path, so every block in flight is lost. Clears the
+       overlap store, so the next block starts from zero history. Holds
+       ``out_valid`` low from the first ``clk_core`` edge at which the reset
+       is low until the first good block accepted after the reset. Raises the
+       core's reset flag, which sets STATUS.core_reset. Keeps the macro
+       contents and the configuration state, counters included. A pending
+       request completes with SLVERR.
+     - one ``clk_core`` cycle
+   * - ``rst_cfg_n`` alone
+     - Stops the AXI slave. All ready and valid outputs are low until the reset
+       ends, and STATUS.core_reset is cleared. A write in flight gets no
+       response, and it may or may not have acted. The data path runs on with
+       its coefficients and matrix, and the configuration state is kept.
+     - one ``clk_cfg`` cycle
+   * - both
+     - Clears the configuration state at a ``clk_core`` edge at which both
+       resets are low. The active page becomes 0, no swap is pending,
+       ``swap_target`` becomes 0, the matrix becomes the identity and the five
+       counters become 0. The coefficient memories are never cleared.
+     - ``rst_core_n`` low for one ``clk_core`` cycle while ``rst_cfg_n`` is
+       low
+
+The configuration state is ``active_page``, ``swap_pending``,
+``swap_target``, the four matrix values and the five counters. You assert both
+resets at power-on, because nothing else clears it. STATUS.core_reset then
+reads 1, since the AXI side sees the core's reset flag when its own reset ends.
+
+A swap that was pending at a core reset stays pending, and it is applied once
+the reset ends, because no block is then in the weighting.
+
+After either reset ends, a transfer or a beat can arrive in the very first
+cycle.
+
+* A beat with ``in_block_start`` in the first ``clk_core`` cycle after
+  ``rst_core_n`` rises is accepted as a block start.
+* After ``rst_core_n``, reads are served as usual. Writes that need the core
+  side are held until the AXI side has cleared the core's reset flag, which
+  takes a few ``clk_cfg`` cycles. The number of cycles is not part of the
+  interface.
+* After ``rst_cfg_n``, the slave serves a transfer presented in its first
+  cycle, but it can hold the ready signals low for some cycles first.
+
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A read and a write accepted in the same cycle, to any addresses
+     - They are independent. The read returns the value before the write.
+   * - A read accepted after a write was accepted and before its response,
+       at the same address
+     - The read returns the old or the new value. The order is free.
+   * - A read accepted after a write's response
+     - The read returns the value after the write.
+   * - Two writes back to back, to any addresses
+     - The second is accepted only after the first is complete. They act in
+       the order accepted, each exactly once. At one address the second value
+       stands.
+   * - COEF_A[k] and COEF_B[k] of one bin
+     - Each write changes only its own half of the bin.
+   * - A coefficient write while ``swap_pending`` is 1
+     - The write is held until the swap is applied. It then goes to the new
+       shadow page, the page that was active before the swap.
+   * - A coefficient write after a SWAP write's response
+     - It goes to the shadow page of the new arrangement, whether or not the
+       swap has been applied yet, because it is held while the swap is
+       pending.
+   * - A coefficient write and the weighting's reads
+     - They never meet. Writes go to the shadow page, which the weighting does
+       not read.
+   * - A SWAP write that names the active page
+     - It changes nothing, ``swap_pending`` stays 0, and the response is OKAY.
+   * - A SWAP write while a swap is pending
+     - It changes nothing, because it names either the pending target or the
+       active page. A pending swap can't be cancelled.
+   * - A SWAP write and a block boundary of the weighting in the same cycle
+     - The block uses one page, either the old or the new one.
+   * - A matrix write and a block's first beat at the matrix stage in the
+       same cycle
+     - The block uses one set of values, either the old or the new one.
+   * - A counter clear and a counted event in the same ``clk_core`` cycle
+     - The clear applies first and the event is counted, so the counter then
+       holds the events of that cycle. No event is lost.
+   * - A counter at 0xFFFF and a further event
+     - The counter stays at 0xFFFF until it is cleared.
+   * - A write of 1 to STATUS.core_reset in the cycle in which the AXI side
+       sees the core's reset flag
+     - The bit stays set.
+   * - A write that needs the core side, pending across a core reset
+     - SLVERR, and the write has acted at most once.
+   * - A write in flight across a reset of ``clk_cfg``
+     - No response. The write may or may not have acted.
+
+A clear acts at one ``clk_core`` edge between the write's acceptance and its
+response, so a testbench treats the events in that window as uncertain. The
+same holds for the block boundaries and the matrix stage entries that fall
+between a SWAP or MATRIX write's acceptance and its response.
