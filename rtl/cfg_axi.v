@@ -37,6 +37,7 @@ module cfg_axi #(
     output reg  [12:0] req_low,
     output reg  [12:0] req_high,
     output reg         flag_clr,
+    output reg         cfg_in_reset,
 
     input  wire        ack,
     input  wire        reset_flag,
@@ -175,6 +176,11 @@ module cfg_axi #(
         req_half <= s_axi_awaddr[2];
         req_low <= s_axi_wdata[12:0];
         req_high <= s_axi_wdata[28:16];
+    end
+
+    // Register the reset for the core side, which has only half a clk_cfg period after an input delay
+    always @(posedge clk) begin
+        cfg_in_reset <= !rst_n;
     end
 
     // Record a core reset and clear the core's flag, one pulse at a time

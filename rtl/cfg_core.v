@@ -3,7 +3,7 @@
 module cfg_core (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        rst_cfg_n,
+    input  wire        cfg_in_reset,
     input  wire        scan_en,
 
     input  wire        req,
@@ -24,9 +24,9 @@ module cfg_core (
     output reg         swap_target,
 
     input  wire        frame_error,
-    input  wire [3:0]  fwd_sat,
+    input  wire [5:0]  fwd_sat,
     input  wire [2:0]  weight_sat,
-    input  wire [3:0]  inv_sat,
+    input  wire [5:0]  inv_sat,
     input  wire [2:0]  matrix_sat,
     input  wire        rd_first,
     input  wire        rd_busy,
@@ -54,7 +54,7 @@ module cfg_core (
     // Add events to a counter that stops at its top
     function [15:0] count_up;
         input [15:0] count;
-        input [3:0]  events;
+        input [5:0]  events;
         reg   [16:0] sum;
         begin
             sum = count + events;
@@ -63,7 +63,7 @@ module cfg_core (
     endfunction
 
     // Configuration state is cleared only while both domains are in reset
-    wire clear_all = !rst_n & !rst_cfg_n;
+    wire clear_all = !rst_n & cfg_in_reset;
 
     // Request handshake
     reg       req_low_seen;
@@ -176,18 +176,18 @@ module cfg_core (
 
     // Register the event counts from across the lane
     reg       frame_event;
-    reg [3:0] forward_events;
+    reg [5:0] forward_events;
     reg [2:0] weight_events;
-    reg [3:0] inverse_events;
+    reg [5:0] inverse_events;
     reg [2:0] matrix_events;
 
     // A core reset must not drop an event already registered by its unit, so only the full reset clears these
     always @(posedge clk) begin
         if (clear_all) begin
             frame_event <= 1'b0;
-            forward_events <= 4'd0;
+            forward_events <= 6'd0;
             weight_events <= 3'd0;
-            inverse_events <= 4'd0;
+            inverse_events <= 6'd0;
             matrix_events <= 3'd0;
         end else begin
             frame_event <= frame_error;
@@ -202,11 +202,11 @@ module cfg_core (
     wire [4:0] clear = {5{clear_all}} | ({5{act}} & req_clear);
 
     always @(posedge clk) begin
-        frame_errors <= clear[0] ? 16'd0 : count_up(frame_errors, {3'd0, frame_event});
+        frame_errors <= clear[0] ? 16'd0 : count_up(frame_errors, {5'd0, frame_event});
         sat_forward <= clear[1] ? 16'd0 : count_up(sat_forward, forward_events);
-        sat_weight <= clear[2] ? 16'd0 : count_up(sat_weight, {1'b0, weight_events});
+        sat_weight <= clear[2] ? 16'd0 : count_up(sat_weight, {3'd0, weight_events});
         sat_inverse <= clear[3] ? 16'd0 : count_up(sat_inverse, inverse_events);
-        sat_matrix <= clear[4] ? 16'd0 : count_up(sat_matrix, {1'b0, matrix_events});
+        sat_matrix <= clear[4] ? 16'd0 : count_up(sat_matrix, {3'd0, matrix_events});
     end
 
 endmodule

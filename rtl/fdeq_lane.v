@@ -57,7 +57,7 @@ module fdeq_lane #(
     wire        fwd_bad;
     wire [21:0] fwd_lo;
     wire [21:0] fwd_hi;
-    wire [3:0]  fwd_sat;
+    wire [5:0]  fwd_sat;
 
     // Weighting slice
     wire        rd_first;
@@ -84,7 +84,7 @@ module fdeq_lane #(
     wire        inv_bad;
     wire [21:0] inv_lo;
     wire [21:0] inv_hi;
-    wire [3:0]  inv_sat;
+    wire [5:0]  inv_sat;
 
     // Output select to matrix
     wire        sel_valid;
@@ -118,6 +118,7 @@ module fdeq_lane #(
     wire [12:0] req_low;
     wire [12:0] req_high;
     wire        flag_clr;
+    wire        cfg_in_reset;
     wire        ack;
     wire        reset_flag;
     wire        active_page;
@@ -320,6 +321,7 @@ module fdeq_lane #(
         .req_low(req_low),
         .req_high(req_high),
         .flag_clr(flag_clr),
+        .cfg_in_reset(cfg_in_reset),
         .ack(ack),
         .reset_flag(reset_flag),
         .active_page(active_page),
@@ -339,7 +341,7 @@ module fdeq_lane #(
     cfg_core u_cfg_core (
         .clk(clk_core),
         .rst_n(rst_core_n),
-        .rst_cfg_n(rst_cfg_n),
+        .cfg_in_reset(cfg_in_reset),
         .scan_en(scan_en),
         .req(req),
         .req_swap(req_swap),

@@ -13,34 +13,30 @@ module fft_twiddle #(
     output wire [2:0]              events
 );
 
-    // Find the group size M and its step through the 128-entry table
-    localparam       SIZE = 2 << ADDRESS_BITS;
-    localparam [6:0] QUARTER = SIZE / 4;
-    localparam [6:0] EIGHTH = SIZE / 8;
-    localparam [6:0] SCALE = 7'd1 << (6 - ADDRESS_BITS);
+    // Find a quarter and an eighth of the group size M
+    localparam [ADDRESS_BITS:0] QUARTER = (2 << ADDRESS_BITS) / 4;
+    localparam [ADDRESS_BITS:0] EIGHTH = (2 << ADDRESS_BITS) / 8;
 
-    wire [6:0] phase_wide = {{(7-ADDRESS_BITS){1'b0}}, phase};
-    wire [6:0] lo_index;
-    wire [6:0] hi_index;
+    wire [ADDRESS_BITS:0] lo_address;
+    wire [ADDRESS_BITS:0] hi_address;
 
-    // Form the exponent n3 * (k1 + 2 * k2) of each lane from the block phase
-    // The phase leads the data by one cycle, because the factors are registered.
+    // Address the factor of n3 and multiplier k1 + 2 * k2 of each lane
+    // The table holds W^(m * n3) at m * M/4 + n3, so the addresses are fields of
+    // the block phase. The phase leads the data by one cycle, because the
+    // factors are registered.
     generate
         if (INVERSE == 0) begin : forward
-            wire [6:0] offset = phase_wide % QUARTER;
-            wire [6:0] half = phase_wide / QUARTER;
-
-            assign lo_index = offset * half * SCALE;
-            assign hi_index = offset * (half + 7'd2) * SCALE;
+            assign lo_address = {1'b0, phase};
+            assign hi_address = {1'b1, phase};
         end else begin : inverse
-            wire [6:0] offset = phase_wide % EIGHTH;
-            wire [6:0] quarter = (phase_wide / EIGHTH) % 7'd2;
-            wire [6:0] half = phase_wide / QUARTER;
-            wire [6:0] multiplier = half + 7'd2 * quarter;
+            wire [ADDRESS_BITS:0] phase_wide = {1'b0, phase};
+            wire [ADDRESS_BITS:0] offset = phase_wide % EIGHTH;
+            wire [ADDRESS_BITS:0] quarter = (phase_wide / EIGHTH) % 2;
+            wire [ADDRESS_BITS:0] half = phase_wide / QUARTER;
+            wire [ADDRESS_BITS:0] multiplier = half + quarter + quarter;
 
-            // Conjugate by negating the exponent, modulo the table size
-            assign lo_index = 7'd0 - offset * multiplier * SCALE;
-            assign hi_index = 7'd0 - (offset + EIGHTH) * multiplier * SCALE;
+            assign lo_address = multiplier * QUARTER + offset;
+            assign hi_address = multiplier * QUARTER + offset + EIGHTH;
         end
     endgenerate
 
@@ -50,14 +46,20 @@ module fft_twiddle #(
     wire [9:0] hi_cosine;
     wire [9:0] hi_sine;
 
-    fft_twiddle_rom u_lo_rom (
-        .index(lo_index),
+    fft_twiddle_rom #(
+        .ADDRESS_BITS(ADDRESS_BITS + 1),
+        .INVERSE(INVERSE)
+    ) u_lo_rom (
+        .address(lo_address),
         .cosine(lo_cosine),
         .sine(lo_sine)
     );
 
-    fft_twiddle_rom u_hi_rom (
-        .index(hi_index),
+    fft_twiddle_rom #(
+        .ADDRESS_BITS(ADDRESS_BITS + 1),
+        .INVERSE(INVERSE)
+    ) u_hi_rom (
+        .address(hi_address),
         .cosine(hi_cosine),
         .sine(hi_sine)
     );

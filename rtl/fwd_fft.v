@@ -14,7 +14,7 @@ module fwd_fft #(
     output wire        out_bad,
     output wire [21:0] out_lo,
     output wire [21:0] out_hi,
-    output wire [3:0]  sat_events
+    output wire [5:0]  sat_events
 );
 
     // Size the pipeline
@@ -26,7 +26,6 @@ module fwd_fft #(
     localparam GROUPS = (STEPS + 1) / 2;
     localparam LATENCY = step_entry(STEPS);
     localparam SOURCES = 2 * STEPS;
-    localparam TOTAL_BITS = log2(most_events(STEPS)) + 1;
 
     // Count the bits of the size
     function integer log2;
@@ -72,18 +71,6 @@ module fwd_fft #(
             step_entry = 0;
             for (index = 0; index < step; index = index + 1) begin
                 step_entry = step_entry + depth(index) + 1 + 2 * twiddled(index);
-            end
-        end
-    endfunction
-
-    // Bound the clamps of one cycle, two per butterfly and four per twiddle stage
-    function integer most_events;
-        input integer steps;
-        integer       step;
-        begin
-            most_events = 0;
-            for (step = 0; step < steps; step = step + 1) begin
-                most_events = most_events + 2 + 4 * twiddled(step);
             end
         end
     endfunction
@@ -258,9 +245,10 @@ module fwd_fft #(
     assign out_hi = step_hi[STEPS];
 
     // Count the clamped components
+    // Each butterfly can clamp two components in a cycle and each twiddle
+    // stage four, at most 26 at N = 128, so six bits carry the count.
     fft_event_count #(
-        .SOURCES(SOURCES),
-        .TOTAL_BITS(TOTAL_BITS)
+        .SOURCES(SOURCES)
     ) u_events (
         .clk(clk),
         .rst_n(rst_n),
