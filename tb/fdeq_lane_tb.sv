@@ -131,6 +131,7 @@ module fdeq_lane_tb;
   int errors = 0;
   bit checking = 1'b0;
   bit core_reset_edge = 1'b0;
+  bit [1:0] core_reset_delay = 2'b00;
   bit core_reset_at_cfg_edge = 1'b0;
   bit cfg_reset_at_cfg_edge = 1'b1;
   int last_core_reset_cycle = -NEVER;
@@ -195,9 +196,11 @@ module fdeq_lane_tb;
   // Count cycles and note resets at each edge
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
-    core_reset_edge <= !rst_core_n;
+    // Delay the reset by the lane's two reset register stages
+    core_reset_delay <= {core_reset_delay[0], !rst_core_n};
+    core_reset_edge <= core_reset_delay[1];
     if (!rst_core_n) begin
-      last_core_reset_cycle <= cycle + 1;
+      last_core_reset_cycle <= cycle + 3;
     end
     if (cycle > WATCHDOG_CYCLES) begin
       $display("ERROR: watchdog expired after %0d cycles", cycle);
