@@ -1,0 +1,57 @@
+# Scan shift mode constraints
+
+# Clocks
+# Both clock ports run the scan shift at 100 MHz, rising together
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Propagate clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Hold the scan enable high: every scan flip-flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# Derate cells and nets
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register file macros have only a typical view, so their delays carry 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_inputs]
+set_load 4 [all_outputs]
+
+# Count port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set cfg_clock [at_mean_arrival clk_cfg]
+
+# Sample input and output, core reset and scan ports
+set core_inputs [get_ports {in_valid in_block_start in_i0 in_q0 in_i1 in_q1 rst_core_n scan_en scan_in}]
+set_input_delay {*}$core_clock -max 2500 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+
+set core_outputs [get_ports {out_valid out_block_start out_i0 out_q0 out_i1 out_q1 scan_out}]
+set_output_delay {*}$core_clock -max 2500 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# AXI4-Lite slave and its reset
+set axi_inputs [get_ports {rst_cfg_n s_axi_awvalid s_axi_awaddr s_axi_wvalid s_axi_wdata s_axi_wstrb s_axi_bready s_axi_arvalid s_axi_araddr s_axi_rready}]
+set_input_delay {*}$cfg_clock -max 2500 $axi_inputs
+set_input_delay {*}$cfg_clock -min 0 $axi_inputs
+
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp s_axi_arready s_axi_rvalid s_axi_rdata s_axi_rresp}]
+set_output_delay {*}$cfg_clock -max 2500 $axi_outputs
+set_output_delay {*}$cfg_clock -min 0 $axi_outputs
