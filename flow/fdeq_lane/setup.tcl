@@ -1,0 +1,116 @@
+# fdeq_lane block settings
+
+# Outline
+#
+# The core holds the scan netlist and the macros at 52% utilization, and the die
+# is a 6:1 rectangle around it. From the first synthesis (the floorplan log
+# prints these figures for the netlist it reads):
+#   cells 5,650.5 um2 + scan flops 597.3 um2 + macros 1,344.9 um2 = 7,592.7 um2
+#   core area 7,592.7 / 0.52 = 14,601.4 um2
+#   (6 H - 2 * 2.16) * (H - 2 * 1.08) = 14,601.4 gives H = 50.78 um,
+#   rounded up to 189 rows of 0.27 um: die 306.18 x 51.03 um, core 301.86 x 48.87 um
+set target_utilization 0.52
+set die_aspect_ratio 6
+set row_height 0.27
+set site_width 0.054
+set die_height 51.03
+set die_width [expr {$die_aspect_ratio * $die_height}]
+set core_margin_x 2.16
+set core_margin_y 1.08
+set place_site asap7sc7p5t
+
+# Layers; signals start on M2, since M1 holds the cells' pins and rails
+set signal_layer_bottom M2
+set signal_layer_top M7
+set clock_layer_bottom M4
+set clock_layer_top M7
+set pin_layers {M4 M6}
+set supply_pin_layer M9
+
+# Macro columns
+#
+# The weighting logic sits on the core's vertical centre line. Two columns of
+# macros stand on each side of it with their pin edges toward it: west columns
+# are mirrored (MY), east columns unmirrored (R0), since the kit puts every
+# signal pin on the macro's west edge. Each column holds one coefficient macro
+# and one reorder bank, flush with opposite core edges, so the coefficient
+# macros alternate north and south from west to east.
+#
+# The strip beside each macro's pins is left free in global placement for the
+# hold buffers of its inputs, about five each. A row segment under 14 um gets no
+# tap, so the taps step drops it, which blocks it for placement.
+set macro_halo 2.0
+set weight_half_width 24.0
+set column_channel 20.0
+set hold_buffer_depth 4.0
+set min_row_segment 14.0
+set macro_slots {
+  {fakeregfile_64x64 *u_coef_p0_lo* west outer north}
+  {fakeregfile_32x46 *u_bank0*      west outer south}
+  {fakeregfile_64x64 *u_coef_p1_lo* west inner south}
+  {fakeregfile_32x46 *u_bank2*      west inner north}
+  {fakeregfile_64x64 *u_coef_p0_hi* east inner north}
+  {fakeregfile_32x46 *u_bank1*      east inner south}
+  {fakeregfile_64x64 *u_coef_p1_hi* east outer south}
+  {fakeregfile_32x46 *u_bank3*      east outer north}
+}
+
+# Pins, listed north to south along each edge
+set west_pin_groups {
+  {axi {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}}
+  {clocks {clk_cfg rst_cfg_n clk_core rst_core_n}}
+  {sample {in_valid in_block_start in_i0* in_q0* in_i1* in_q1*}}
+  {scan {scan_en scan_in*}}
+}
+set east_pin_groups {
+  {output {out_valid out_block_start out_i0* out_q0* out_i1* out_q1*}}
+  {scan {scan_out*}}
+}
+set pin_corner_space 1.0
+
+# Taps, which the tap cell also serves as end caps
+#
+# A tap distance of 25 um puts every site within 25 um of a tap in its own row,
+# under the kit's rule of 30 um.
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_rule_distance 30.0
+set tap_distance 25.0
+
+# Power grid
+#
+# The pitches come from the static drop at placement, with each M9 strap fed at
+# its middle and the cells at default activity (the placement log reports it).
+# The lower straps set most of the drop through their via stacks, so M5 and M6
+# are narrow at a fine pitch, and M8 and M9, which carry no signals, are dense.
+set supply_voltage 0.7
+set ir_drop_limit 0.02
+set macro_power_mw {fakeregfile_64x64 3.0 fakeregfile_32x46 2.0}
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 2.7
+set m6_strap_width 0.16
+set m6_strap_pitch 2.7
+set m7_strap_width 0.288
+set m8_strap_width 1.6
+set m8_strap_pitch 5.4
+set m9_strap_width 2.0
+set m9_strap_pitch 8.0
+set macro_m5_strap_pitch 2.0
+set macro_m5_strap_offset 0.8
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+
+# Scan
+set scan_chain_count 16
+set scan_flop_pattern {^DFFHQNx(\d)_ASAP7_75t_(L|R|SL)$}
+set scan_config_clock clk_cfg
+set scan_config_chain 0
+set scan_column_width 5.0
+set scan_enable_port scan_en
+
+# Placement; SLVT cells stay out of repairs until timing repair holds their share
+set place_density 0.60
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+
+# Setup margin of the placement repair, in ps, for the clock tree and routing still to come
+set place_setup_margin 20

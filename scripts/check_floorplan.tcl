@@ -1,0 +1,514 @@
+#!/usr/bin/env tclsh
+# Floorplan and scan check
+
+# Start again inside the router when called from the shell, as check_floorplan.tcl [--self-test] [DEF]
+if {[info commands ord::get_db] eq ""} {
+  if {![info exists ::env(LAYOUT_ROUTER)]} {
+    puts "check_floorplan: LAYOUT_ROUTER is not set; run it from make"
+    exit 1
+  }
+  set ::env(CHECK_SELF_TEST) 0
+  set ::env(CHECK_DEF) $::env(LAYOUT_PLACED_DEF)
+  foreach argument $argv {
+    if {$argument eq "--self-test"} {
+      set ::env(CHECK_SELF_TEST) 1
+    } else {
+      set ::env(CHECK_DEF) $argument
+    }
+  }
+  set ::env(FLOW_DIR) $::env(LAYOUT_FLOW)
+  set ::env(DESIGN) $::env(LAYOUT_DESIGN)
+  set ::env(BUILD) [file dirname $::env(CHECK_DEF)]
+  set ::env(CHECK_FLOORPLAN_DEF) [file join $::env(BUILD) 1_floorplan.def]
+  if {[catch {exec {*}$::env(LAYOUT_ROUTER) [info script] <@ stdin >@ stdout 2>@ stderr} message options]} {
+    set status [lindex [dict get $options -errorcode] end]
+    exit [expr {[string is integer -strict $status] && $status > 0 ? $status : 1}]
+  }
+  exit 0
+}
+
+source $::env(FLOW_DIR)/lib/kit.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
+
+# Targets of the specification
+set target_aspect_ratio 6.0
+set target_utilization_pct 52.0
+set utilization_tolerance_pct 2.0
+set target_chain_count 16
+set target_signal_top M7
+set target_supply_layers {M8 M9}
+set target_pin_layers {M4 M6}
+set allowed_grid_layers {M1 M2 M5 M6 M7 M8 M9}
+set west_ports {in_* s_axi_* clk_* rst_* scan_en scan_in*}
+set east_ports {out_* scan_out*}
+
+set results {}
+proc verdict {name passed detail} {
+  lappend ::results [list $name $passed]
+  puts [format "check_floorplan: %s %-14s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+}
+
+# Choose the layout, or break a copy of it for the self-test
+set def_file $::env(CHECK_DEF)
+set self_test [expr {[info exists ::env(CHECK_SELF_TEST)] && $::env(CHECK_SELF_TEST) eq "1"}]
+if {$self_test} {
+  set source [open $def_file]
+  set text [read $source]
+  close $source
+  regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> die_x die_y
+  set moved [regsub {(- in_valid \+ NET in_valid [^;]*\+ (?:FIXED|PLACED) \()[^)]*(\) )\w+ ;} $text \
+    "\\1 [expr {$die_x / 2}] $die_y \\2S ;" text]
+  if {$moved != 1} {
+    puts "check_floorplan: the self-test found no pin in_valid to move"
+    exit 1
+  }
+  set def_file [file join $::env(BUILD) check_floorplan_broken.def]
+  set broken [open $def_file w]
+  puts -nonewline $broken $text
+  close $broken
+  puts "check_floorplan: self-test, in_valid moved to the north edge in $def_file"
+}
+
+# Read the layout
+read_kit_lef
+read_def $def_file
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Die outline 6:1, long axis east-west
+set ratio [expr {double([$die dx]) / [$die dy]}]
+verdict outline [expr {abs($ratio - $target_aspect_ratio) < 0.01 && [$die dx] > [$die dy]}] \
+  [format "die %.2f x %.2f um, %.3f:1" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $ratio]
+
+# Utilization at the floorplan
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set floorplan [open $::env(CHECK_FLOORPLAN_DEF)]
+set used_area 0.0
+set in_components 0
+while {[gets $floorplan line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} {
+    set in_components 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*- \S+ (\S+)} $line -> master_name]} {
+    set master [[ord::get_db] findMaster $master_name]
+    set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+close $floorplan
+set utilization [expr {100 * $used_area / $core_area}]
+set setting_pct [expr {100 * $target_utilization}]
+verdict utilization [expr {abs($utilization - $target_utilization_pct) <= $utilization_tolerance_pct && $setting_pct == $target_utilization_pct}] \
+  [format "%.1f%% at the floorplan (target %.0f%% within %.0f points), core %.1f um2" \
+    $utilization $target_utilization_pct $utilization_tolerance_pct $core_area]
+
+# Macros upright, flush with a core edge, pins toward the centre line
+set center_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set macro_faults {}
+set coefficient_edges {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getOrient] ni {R0 MY MX R180} || [$box dy] <= [$box dx]} {
+    lappend macro_faults "$name is not upright ([$inst getOrient])"
+  }
+  set pin_x 0.0
+  set pin_count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    incr pin_count
+  }
+  set pin_x [expr {$pin_x / $pin_count}]
+  set macro_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  if {($macro_x < $center_x) != ($pin_x > $macro_x)} {
+    lappend macro_faults "$name has its pins away from the centre line"
+  }
+  if {[$box yMax] == [$core yMax]} {
+    set edge north
+  } elseif {[$box yMin] == [$core yMin]} {
+    set edge south
+  } else {
+    set edge none
+    lappend macro_faults "$name is flush with neither core edge"
+  }
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend coefficient_edges [list [$box xMin] $edge]
+  }
+}
+set previous ""
+foreach item [lsort -integer -index 0 $coefficient_edges] {
+  if {[lindex $item 1] eq $previous} {
+    lappend macro_faults "coefficient macros do not alternate north and south"
+  }
+  set previous [lindex $item 1]
+}
+verdict macros [expr {[llength $macro_faults] == 0 && [llength $macros] == 8}] \
+  "[llength $macros] macros[join [lmap fault $macro_faults {string cat ", " $fault}] {}]"
+
+# Keep-outs: halos, hold buffer room, row segments with taps
+set halo [expr {round($macro_halo * $dbu)}]
+set keepout_faults {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - $halo}]
+  set x_high [expr {[$box xMax] + $halo}]
+  set y_low [expr {[$box yMin] - $halo}]
+  set y_high [expr {[$box yMax] + $halo}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $x_high && [$row_box xMax] > $x_low && [$row_box yMin] < $y_high && [$row_box yMax] > $y_low} {
+      lappend keepout_faults "row [$row getName] inside the halo of [$inst getName]"
+    }
+  }
+  set room 0
+  foreach blockage [$block getBlockages] {
+    set blockage_box [$blockage getBBox]
+    if {[$blockage_box dx] >= round($hold_buffer_depth * $dbu) && [$blockage_box dy] == [$box dy]
+        && ([$blockage_box xMin] == $x_high || [$blockage_box xMax] == $x_low)} {
+      set room 1
+    }
+  }
+  if {!$room} {
+    lappend keepout_faults "[$inst getName] has no hold buffer room beside its pins"
+  }
+}
+set tap_places [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    dict lappend tap_places [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+  }
+}
+set shortest 1e9
+set farthest 0.0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set length [expr {double([$row_box dx]) / $dbu}]
+  set shortest [expr {min($shortest, $length)}]
+  if {$length < $min_row_segment} {
+    lappend keepout_faults "row [$row getName] is [format %.2f $length] um long"
+  }
+  set taps {}
+  if {[dict exists $tap_places [$row_box yMin]]} {
+    foreach x [dict get $tap_places [$row_box yMin]] {
+      if {$x >= [$row_box xMin] && $x < [$row_box xMax]} {
+        lappend taps $x
+      }
+    }
+  }
+  if {[llength $taps] == 0} {
+    lappend keepout_faults "row [$row getName] has no tap"
+    continue
+  }
+
+  # Every site lies within the tap distance of a tap in its own row
+  set taps [lsort -integer $taps]
+  set reach [expr {max([lindex $taps 0] - [$row_box xMin], [$row_box xMax] - [lindex $taps end])}]
+  foreach left [lrange $taps 0 end-1] right [lrange $taps 1 end] {
+    set reach [expr {max($reach, ($right - $left) / 2)}]
+  }
+  set farthest [expr {max($farthest, double($reach) / $dbu)}]
+}
+if {$farthest > $tap_rule_distance} {
+  lappend keepout_faults [format "a site %.1f um from its nearest tap" $farthest]
+}
+# Hold the cells out of the halos once they are legalized
+set row_bottoms [dict create]
+foreach row [$block getRows] {
+  dict set row_bottoms [[$row getBBox] yMin] 1
+}
+set cells 0
+set on_rows 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    incr cells
+    if {[dict exists $row_bottoms [[$inst getBBox] yMin]]} {
+      incr on_rows
+    }
+  }
+}
+set legalized [expr {$on_rows == $cells}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {!$legalized || [$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set macro_box [$macro getBBox]
+    if {[$box xMin] < [$macro_box xMax] + $halo && [$box xMax] > [$macro_box xMin] - $halo
+        && [$box yMin] < [$macro_box yMax] + $halo && [$box yMax] > [$macro_box yMin] - $halo} {
+      lappend keepout_faults "[$inst getName] inside the halo of [$macro getName]"
+    }
+  }
+}
+verdict keepouts [expr {[llength $keepout_faults] == 0}] \
+  [format "halo %.1f um, hold buffer room %.1f um, shortest row segment %.2f um (at least %.1f), taps at most %.1f um away (%.0f), %s%s" \
+    $macro_halo $hold_buffer_depth $shortest $min_row_segment $farthest $tap_rule_distance \
+    [expr {$legalized ? "no cell in a halo" : "cells not legalized yet"}] \
+    [join [lmap fault [lrange $keepout_faults 0 4] {string cat ", " $fault}] {}]]
+
+# Pins on the west and east edges only, each interface on its side
+set pin_faults {}
+set side_counts [dict create west 0 east 0]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set type [$bterm getSigType]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$type in {POWER GROUND}} {
+        if {$layer ne $supply_pin_layer || $layer ni $target_supply_layers} {
+          lappend pin_faults "$name on $layer"
+        }
+        continue
+      }
+      set distances [dict create \
+        west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+        south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+      set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+      if {[dict get $distances $side] > 0} {
+        set side inside
+      }
+      set expected none
+      foreach pattern $west_ports {
+        if {[string match $pattern $name]} {
+          set expected west
+        }
+      }
+      foreach pattern $east_ports {
+        if {[string match $pattern $name]} {
+          set expected east
+        }
+      }
+      if {$side ne $expected} {
+        lappend pin_faults "$name on the $side side, not $expected"
+      } else {
+        dict incr side_counts $side
+      }
+      if {$layer ni $target_pin_layers} {
+        lappend pin_faults "$name on $layer"
+      }
+    }
+  }
+}
+foreach layer $pin_layers {
+  if {$layer ni $target_pin_layers} {
+    lappend pin_faults "the flow's pin layer $layer"
+  }
+}
+verdict pins [expr {[llength $pin_faults] == 0}] \
+  "[dict get $side_counts west] west, [dict get $side_counts east] east[join [lmap fault [lrange $pin_faults 0 4] {string cat ", " $fault}] {}]"
+
+# Find the clock port of a register
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next NULL
+    foreach pin [$net getITerms] {
+      if {[[$pin getMTerm] getIoType] ne "OUTPUT"} {
+        continue
+      }
+      foreach input [[$pin getInst] getITerms] {
+        if {[[$input getMTerm] getName] in {A CLK}} {
+          set next [$input getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Find the scan inputs and scan output a net reaches through buffers and inverters
+proc chain_successors {net} {
+  set found {}
+  set nets [list $net]
+  for {set step 0} {$step < 32 && [llength $nets] > 0} {incr step} {
+    set next {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found $bterm
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $iterm
+        } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Scan chains: 16, each on one clock, the configuration clock alone on one
+set scan_faults {}
+set chained [dict create]
+set chain_summary {}
+set config_chains 0
+for {set index 0} {$index < $target_chain_count} {incr index} {
+  set input_port [$block findBTerm "scan_in\[$index\]"]
+  if {$input_port eq "NULL" || [$input_port getNet] eq "NULL"} {
+    lappend scan_faults "no scan_in\[$index\]"
+    continue
+  }
+  set net [$input_port getNet]
+  set clocks {}
+  set length 0
+  set ended 0
+  while {1} {
+    set successors [chain_successors $net]
+    if {[llength $successors] != 1} {
+      lappend scan_faults "chain $index forks or breaks after $length flops"
+      break
+    }
+    set successor [lindex $successors 0]
+    if {[string match "*dbBTerm*" $successor]} {
+      if {[$successor getName] ne "scan_out\[$index\]"} {
+        lappend scan_faults "chain $index ends at [$successor getName]"
+      }
+      set ended 1
+      break
+    }
+    set flop [$successor getInst]
+    if {[dict exists $chained [$flop getName]]} {
+      lappend scan_faults "chain $index loops at [$flop getName]"
+      break
+    }
+    dict set chained [$flop getName] $index
+    set clock [clock_port [$flop findITerm CLK]]
+    if {$clock ni $clocks} {
+      lappend clocks $clock
+    }
+    incr length
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      lappend scan_faults "chain $index stops at [$flop getName]"
+      break
+    }
+  }
+  if {[llength $clocks] > 1} {
+    lappend scan_faults "chain $index mixes clocks $clocks"
+  }
+  if {$scan_config_clock in $clocks} {
+    incr config_chains
+  }
+  lappend chain_summary "$index:$length"
+}
+set plain_flops 0
+set loose_flops 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp $scan_flop_pattern $master_name]} {
+    incr plain_flops
+  } elseif {[string match SDF* $master_name] && ![dict exists $chained [$inst getName]]} {
+    incr loose_flops
+  }
+}
+if {$config_chains != 1} {
+  lappend scan_faults "$scan_config_clock registers on $config_chains chains"
+}
+if {$plain_flops > 0} {
+  lappend scan_faults "$plain_flops flops not swapped"
+}
+if {$loose_flops > 0} {
+  lappend scan_faults "$loose_flops scan flops on no chain"
+}
+if {$scan_chain_count != $target_chain_count} {
+  lappend scan_faults "the flow sets $scan_chain_count chains"
+}
+verdict scan [expr {[llength $scan_faults] == 0}] \
+  "[dict size $chained] flops in chains [join $chain_summary { }][join [lmap fault [lrange $scan_faults 0 4] {string cat ", " $fault}] {}]"
+
+# Routing layers: signals to M7, supply straps with pins on M9
+set layer_faults {}
+set top_level [[$tech findLayer $target_signal_top] getRoutingLevel]
+if {[[$tech findLayer $signal_layer_top] getRoutingLevel] > $top_level} {
+  lappend layer_faults "the flow routes signals up to $signal_layer_top"
+}
+set grid_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni $grid_layers} {
+          lappend grid_layers $layer
+        }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      lappend layer_faults "[$net getName] on [$layer getName]"
+    }
+  }
+}
+foreach layer $grid_layers {
+  if {$layer ni $allowed_grid_layers} {
+    lappend layer_faults "supply grid on $layer"
+  }
+}
+foreach layer $target_supply_layers {
+  if {$layer ni $grid_layers} {
+    lappend layer_faults "no supply straps on $layer"
+  }
+}
+verdict layers [expr {[llength $layer_faults] == 0}] \
+  "signals $signal_layer_bottom to $signal_layer_top, supply grid on [join [lsort $grid_layers] { }][join [lmap fault [lrange $layer_faults 0 4] {string cat ", " $fault}] {}]"
+
+# Report the verdict
+set failed {}
+foreach result $results {
+  if {![lindex $result 1]} {
+    lappend failed [lindex $result 0]
+  }
+}
+if {$self_test} {
+  if {"pins" in $failed} {
+    puts "check_floorplan: self-test passed, the broken layout failed ([join $failed {, }])"
+    exit 0
+  }
+  puts "check_floorplan: self-test FAILED, the broken layout passed the pin check"
+  exit 1
+}
+if {[llength $failed] > 0} {
+  puts "check_floorplan: FAIL ([join $failed {, }])"
+  exit 1
+}
+puts "check_floorplan: PASS"
