@@ -1,0 +1,128 @@
+# fdeq_lane build and checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+TOP := fdeq_lane
+N ?= 64
+BUILD := build/$(TOP)
+
+# Read the sources from the design description
+design_value = $(shell python3 -c "import json; print(json.load(open('design.json'))$(1))")
+design_list = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))$(1)))")
+RTL_FILES := $(call design_list,['files'])
+BENCH_TOP := $(call design_value,['bench']['top'])
+BENCH_FILES := $(call design_list,['bench']['files'])
+BENCH_RUNS := tb/runs.txt
+
+SDC_FUNC := constraints/$(TOP).func.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# Put trial sizes beside the main netlist, which the layout reads
+SIZE_SUFFIX := $(if $(filter 64,$(N)),,/n$(N))
+SYNTH_DIR := $(BUILD)/synth$(SIZE_SUFFIX)
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+NETLIST_STAMP := $(SYNTH_DIR)/netlist.stamp
+EQ_DIR := $(BUILD)/eq
+
+include tools/tools.mk
+include flow/flow.mk
+
+FLOORPLAN_CHECK := scripts/check_floorplan.tcl
+
+.PHONY: synth synth-trials eq eq-synth sim cases signoff early ci ci-signoff
+.PHONY: check-floorplan check-floorplan-selftest FORCE
+
+FORCE:
+
+# Synthesize when the sources, constraints or settings change in content
+synth: $(NETLIST) $(NETLIST_STAMP)
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@scripts/stamp.sh $@ $(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES) \
+	    --value "N=$(N)" --value "$(notdir $(KIT_LIB_SOURCES) $(MACRO_LIBS))"
+
+$(NETLIST): $(SYNTH_DIR)/inputs.stamp | $(SYNTH_LIBS)
+	@echo "synthesis: $(TOP) with N=$(N) into $(SYNTH_DIR)"
+	$(SYNTH)
+
+$(NETLIST_STAMP): $(NETLIST) FORCE
+	@scripts/stamp.sh $@ $(NETLIST)
+
+# Synthesize the trial sizes
+synth-trials:
+	$(MAKE) --no-print-directory synth N=32
+	$(MAKE) --no-print-directory synth N=128
+
+# Prove the synthesized netlist equal to the RTL
+eq-synth: $(EQ_DIR)/synth$(SIZE_SUFFIX)/PASS
+
+$(EQ_DIR)/synth$(SIZE_SUFFIX)/inputs.stamp: $(NETLIST) FORCE
+	@scripts/stamp.sh $@ $(NETLIST) $(RTL_FILES) $(EQ_TOOL_FILES) --value "N=$(N)"
+
+$(EQ_DIR)/synth$(SIZE_SUFFIX)/PASS: $(EQ_DIR)/synth$(SIZE_SUFFIX)/inputs.stamp
+	$(EQ) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages --work $(@D)
+
+# Prove the placed netlist, the last of the CI flow, equal to the RTL
+eq: $(EQ_DIR)/placed/PASS
+
+$(EQ_DIR)/placed/inputs.stamp: $(PLACED_NETLIST) FORCE
+	@scripts/stamp.sh $@ $(PLACED_NETLIST) $(RTL_FILES) $(EQ_TOOL_FILES) --value "N=$(N)"
+
+$(EQ_DIR)/placed/PASS: $(EQ_DIR)/placed/inputs.stamp
+	$(EQ) --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages --work $(@D)
+
+# Run the bench in the simulator
+sim:
+	$(SIM_BENCH)
+
+# Regenerate the test cases from the model
+cases:
+	python3 model/gen_cases.py
+
+# Hold the placed design's constraints and taps to the limits
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# Check the placed design against the floorplan and scan targets, and the check against a bad input
+check-floorplan: $(PLACED_DEF)
+	$(FLOORPLAN_CHECK) $(PLACED_DEF)
+
+check-floorplan-selftest:
+	$(FLOORPLAN_CHECK) --self-test
+
+# Build to GDS from a clean checkout and run every check
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+# Run the CI sequence; coverage joins the checks at RTL freeze
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_AFTER_PLACE := eq early check-floorplan
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
+
+ci:
+	@passed=0; \
+	failed=0; \
+	placed=1; \
+	for step in ci-signoff place-ci $(CI_AFTER_PLACE) check-floorplan-selftest; do \
+	    if [ $$placed -eq 0 ] && [[ " $(CI_AFTER_PLACE) " == *" $$step "* ]]; then \
+	        echo "ci: $$step FAILED, since the placement failed"; \
+	        failed=$$((failed + 1)); \
+	        continue; \
+	    fi; \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "ci: $$step passed"; \
+	        passed=$$((passed + 1)); \
+	    else \
+	        echo "ci: $$step FAILED"; \
+	        failed=$$((failed + 1)); \
+	        if [ $$step = place-ci ]; then placed=0; fi; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
