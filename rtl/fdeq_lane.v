@@ -133,31 +133,16 @@ module fdeq_lane #(
     // Scan chains are stitched in layout
     assign scan_out = 16'd0;
 
-    // Core reset, registered at the west edge and again for each unit
+    // Core reset, registered twice before it fans out
     // The reset has 444 ps left after its input budget, too little to reach 8,000 registers
-    // along the lane, so it is pipelined and the sample input is delayed to match.
+    // along the lane, so it is pipelined and the sample input is delayed to match. The layout
+    // flow clones the second register from placed timing.
     reg         core_reset_n;
-    reg         framer_reset_n;
-    reg         fwd_reset_n;
-    reg         store_reset_n;
-    reg         coef_reset_n;
-    reg         weight_reset_n;
-    reg         inv_reset_n;
-    reg         select_reset_n;
-    reg         matrix_reset_n;
-    reg         cfg_reset_n;
+    reg         unit_reset_n;
 
     always @(posedge clk_core) begin
         core_reset_n <= rst_core_n;
-        framer_reset_n <= core_reset_n;
-        fwd_reset_n <= core_reset_n;
-        store_reset_n <= core_reset_n;
-        coef_reset_n <= core_reset_n;
-        weight_reset_n <= core_reset_n;
-        inv_reset_n <= core_reset_n;
-        select_reset_n <= core_reset_n;
-        matrix_reset_n <= core_reset_n;
-        cfg_reset_n <= core_reset_n;
+        unit_reset_n <= core_reset_n;
     end
 
     // Sample input, delayed by the two cycles of the reset pipeline
@@ -181,7 +166,7 @@ module fdeq_lane #(
         .N(N)
     ) u_framer (
         .clk(clk_core),
-        .rst_n(framer_reset_n),
+        .rst_n(unit_reset_n),
         .scan_en(scan_en),
         .in_valid(in_valid_2),
         .in_block_start(in_block_start_2),
@@ -200,7 +185,7 @@ module fdeq_lane #(
         .N(N)
     ) u_fwd_fft (
         .clk(clk_core),
-        .rst_n(fwd_reset_n),
+        .rst_n(unit_reset_n),
         .scan_en(scan_en),
         .in_first(fft_first),
         .in_bad(fft_bad),
@@ -217,7 +202,7 @@ module fdeq_lane #(
         .N(N)
     ) u_bin_store (
         .clk(clk_core),
-        .rst_n(store_reset_n),
+        .rst_n(unit_reset_n),
         .scan_en(scan_en),
         .in_first(fwd_first),
         .in_bad(fwd_bad),
@@ -238,7 +223,7 @@ module fdeq_lane #(
         .N(N)
     ) u_coef_store (
         .clk(clk_core),
-        .rst_n(coef_reset_n),
+        .rst_n(unit_reset_n),
         .scan_en(scan_en),
         .rd_first(rd_first),
         .rd_word(rd_word),
@@ -257,7 +242,7 @@ module fdeq_lane #(
 
     bin_weight u_bin_weight (
         .clk(clk_core),
-        .rst_n(weight_reset_n),
+        .rst_n(unit_reset_n),
         .scan_en(scan_en),
         .x_first(x_first),
         .x_bad(x_bad),
@@ -280,7 +265,7 @@ module fdeq_lane #(
         .N(N)
     ) u_inv_fft (
         .clk(clk_core),
-        .rst_n(inv_reset_n),
+        .rst_n(unit_reset_n),
         .scan_en(scan_en),
         .in_first(y_first),
         .in_bad(y_bad),
@@ -297,7 +282,7 @@ module fdeq_lane #(
         .N(N)
     ) u_out_select (
         .clk(clk_core),
-        .rst_n(select_reset_n),
+        .rst_n(unit_reset_n),
         .scan_en(scan_en),
         .in_first(inv_first),
         .in_bad(inv_bad),
@@ -311,7 +296,7 @@ module fdeq_lane #(
 
     iq_matrix u_iq_matrix (
         .clk(clk_core),
-        .rst_n(matrix_reset_n),
+        .rst_n(unit_reset_n),
         .scan_en(scan_en),
         .sel_valid(sel_valid),
         .sel_first(sel_first),
@@ -336,7 +321,7 @@ module fdeq_lane #(
         .clk(clk_cfg),
         .rst_n(rst_cfg_n),
         .scan_en(scan_en),
-        .rst_core_n(cfg_reset_n),
+        .rst_core_n(unit_reset_n),
         .s_axi_awvalid(s_axi_awvalid),
         .s_axi_awready(s_axi_awready),
         .s_axi_awaddr(s_axi_awaddr),
@@ -384,7 +369,7 @@ module fdeq_lane #(
 
     cfg_core u_cfg_core (
         .clk(clk_core),
-        .rst_n(cfg_reset_n),
+        .rst_n(unit_reset_n),
         .cfg_in_reset(cfg_in_reset),
         .scan_en(scan_en),
         .req(req),
