@@ -9,7 +9,7 @@ are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 31 9 27 26
+   :widths: 7 30 9 27 27
 
    * - ID
      - Failing case
@@ -23,9 +23,10 @@ are named by their plusarg.
      - serious
      - Words 0 and 16 are read once and serve as their own mirror. Word 0 takes
        its lanes straight, every other word crossed.
-     - Coefficient sets with B not zero at bins 0, 16, 32 and 48, checked
-       bit-exact in ``+test=self_mirror`` and in every block of
-       ``+test=stream``.
+     - ``+test=pairing`` weights tones at bins 0, 16, 32 and 48 with three
+       coefficient sets whose B is not zero at those bins, and
+       ``+test=workload`` has B not zero at every bin. Every block of both is
+       checked bit-exact.
    * - DR-2
      - A core reset of 3 cycles during a shadow-page load returned the active
        page to 0. Blocks were then weighted with a half-loaded page, and the
@@ -34,9 +35,9 @@ are named by their plusarg.
      - The configuration state survives a reset of either domain alone and is
        cleared only while both resets are asserted. STATUS shows the active
        page, a pending swap and a sticky core-reset flag.
-     - ``+test=core_reset_shadow_load`` checks that the active page and the
-       matrix are unchanged and that the output after the reset is bit-exact
-       with the committed page.
+     - ``+test=load_reset`` resets the core in the middle of a block while the
+       shadow page is loaded, then checks STATUS, the matrix and the output
+       bit-exact with the committed page.
    * - DR-3
      - A swap written before the stream starts, or during idle frames, waited
        for a block boundary that never came. The bus hung, or the next
@@ -44,9 +45,10 @@ are named by their plusarg.
      - serious
      - The swap names its page and is applied at the next block boundary or at
        once when no block is in the weighting. The write completes when the
-       core accepts it. Coefficient writes are held while a swap is pending.
-     - ``+test=swap_before_stream``, ``+test=swap_idle_frames`` and
-       ``+test=swap_block_end``, each followed at once by a coefficient write.
+       core acts on it. Coefficient writes are held while a swap is pending.
+     - ``+test=swap`` swaps before the first block, during idle frames and on
+       a block's last beat, each followed at once by a coefficient write, and
+       once more with the stream stopped.
    * - DR-4
      - After power-on or a core reset, the first block's x[0..15] came from an
        overlap store that nothing cleared, so all 48 outputs of the block were
@@ -56,51 +58,58 @@ are named by their plusarg.
      - ``rst_core_n`` clears the overlap store, and the model restarts from
        zero history at every core reset. Valid beats before the first block
        start after a core reset are ignored and not counted.
-     - ``+test=core_reset_mid_stream`` checks the first block after the reset
-       bit-exact and the framing error counter unchanged. Gate-level runs from
-       random start states cover the netlists.
+     - ``+test=core_reset`` resets the core three times in mid-traffic, checks
+       the first block after each reset bit-exact and the framing error
+       counter after the first. The sign-off gate-level runs repeat every
+       testbench run on the netlists from random start states.
    * - DR-5
      - A nine-stage weighting slice gave whole stages to saturation (about
        180 ps), rounding (about 330 ps) and the post-add (about 540 ps), while
        a twiddle stage is near 750 ps. The spread was over 500 ps against the
        limit of 178 ps.
      - serious
-     - A six-stage slice with the arithmetic in three evenly filled stages and
-       the conjugation folded into the pre-add. Stage cuts of both transforms
-       are settled from placed timing during trial synthesis.
-     - Per-stage table from placed SS timing in the trial synthesis run
-       record, and the routed stage balance table at closure.
+     - A six-stage slice with the arithmetic in three stages (products,
+       post-adds, and the final sum with rounding and saturation) and the
+       conjugation folded into the pre-add. Stage cuts of both transforms are
+       settled from placed timing.
+     - The stage balance table from routed SS timing in the run records. No
+       run record holds it yet.
    * - DR-6
      - Output beat 7 needs y[31], which leaves the inverse transform in the
        same cycle in which the beat had to leave with 24 cycles of output
        select.
      - minor
-     - 25 cycles of output select with the unit's own output register. The
-       planned latency is 164 cycles.
-     - The latency figure of every testbench run that carries samples must
-       equal the latency derived in the plan, starting with ``+test=stream``.
+     - 25 cycles of output select with the unit's own output register.
+     - Every testbench run that carries samples prints
+       ``FIGURE latency_cycles``, which equals the schedule in the plan in
+       all eleven runs.
    * - DR-7
      - The core served a swap at ``clk_core`` edge 2k, which is also a
        ``clk_cfg`` edge. A one-cycle ``rst_core_n`` at edge 2k+1 cleared its
        acknowledge. The AXI side, sampling at edges 2k and 2k+2, saw neither
        and kept its request, so the core served it twice.
      - minor
-     - A sticky core-reset flag held until the AXI side has seen it. A request
-       pending across a core reset completes with SLVERR and never acts, and
-       the core ignores a request until it has seen it low. Each reset has a
-       minimum width.
-     - ``+test=short_core_reset``, a one-cycle ``rst_core_n`` at each phase of
-       ``clk_cfg`` with a request pending, checks that every request acts at
-       most once.
+     - A sticky core-reset flag held until the AXI side has seen it. The core
+       acts only at the ``clk_core`` edge after a write's acceptance, and the
+       AXI side takes the acknowledge at the next ``clk_cfg`` edge, so a
+       request that meets a core reset ends in SLVERR without acting. The core
+       ignores a request until it has seen it low.
+     - ``+test=reset_pulse`` pulses ``rst_core_n`` for one cycle 0 to 7
+       ``clk_core`` cycles after the acceptance of coefficient, MATRIX0 and
+       SWAP writes, at both phases of ``clk_cfg``, and checks that each write
+       acts once. All these pulses reach the core after it has acted, so every
+       trial ends OKAY and no run reaches the SLVERR path.
    * - DR-8
      - A 6.08 um bank between two macros, with 5 um channels and 2 um halos,
        left a 12.1 um row segment. Segments under 14 um get no taps, so hold
        buffers placed there broke the tap rule.
      - minor
-     - Every row segment between macros is at least 14 um long after the
-       halos, or it is blocked for placement.
-     - The tap rule of the early sign-off run in CI on the placed design, and
-       the placement check at sign-off.
+     - Macros stand in two columns on each side of the weighting band, with
+       20 um channels between the columns. Every row segment between macros
+       is at least 14 um long after the halos, or the tap step drops it.
+     - The keepouts check of ``scripts/check_floorplan.tcl`` in CI on the
+       placed design, the tap rule of the early sign-off run in CI, and the
+       placement check at sign-off.
    * - DR-9
      - The ``clk_core`` tree has about 300 ps of insertion delay, and a
        ``clk_cfg`` tree for a few hundred registers near the west edge less
@@ -109,11 +118,13 @@ are named by their plusarg.
      - minor
      - The ``clk_cfg`` tree is built to the insertion delay of ``clk_core`` at
        the crossing registers, within 30 ps.
-     - The clock tree stage reports both latencies at the crossing registers
-       in its run record. Sign-off timing covers the crossing paths in both
-       modes.
+     - The clock tree stage's report of both insertion delays at the crossing
+       registers and their difference, and sign-off timing of the crossing
+       paths in both modes. No run record holds them yet.
    * - DR-10
      - A 6:1 core with 2 um margins gave a die of 304 by 54 um, which is 5.6:1.
      - minor
      - The die is 6:1, and the core is derived inside it.
-     - The floorplan check in CI asserts the die's aspect ratio and pin sides.
+     - The outline and pins checks of ``scripts/check_floorplan.tcl`` in CI
+       hold the die to 6:1 along the east-west axis and the pins to the west
+       and east edges.

@@ -5,8 +5,8 @@ fdeq_lane integration
 ``fdeq_lane`` is one hardened lane of the frequency-domain front-end
 correction. The module DSP stacks 96 of them in a column, and each lane is
 built flat on ASAP7 and handed over as a macro. The ports and registers are
-specified in the interface document (``interface.rst``), and the outline and
-timing plan in the plan (``plan.rst``).
+specified in the interface document (fdeq_lane interface), and the outline and
+timing plan in the plan (fdeq_lane plan).
 
 
 Abutment
@@ -26,28 +26,36 @@ from lane to lane in either orientation.
 Pins
 ====
 
-All signal pins are on M4 and M6. Their exact positions are in the LEF.
+Signal pins alternate between M4 and M6 and are spread evenly along each edge,
+with one empty slot between two groups. Their exact positions are in the LEF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 65 20
+   :widths: 12 58 10 20
 
    * - Edge
-     - Ports
+     - Groups, north to south
      - Pins
+     - Pitch
    * - west
-     - ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``, the sample
-       input (``in_*``), the AXI4-Lite port (``s_axi_*``), ``scan_en``,
-       ``scan_in[15:0]``
+     - the AXI4-Lite port (``s_axi_*``), then ``clk_cfg``, ``rst_cfg_n``,
+       ``clk_core`` and ``rst_core_n``, then the sample input (``in_*``),
+       then ``scan_en`` and ``scan_in[15:0]``
      - 161
+     - 0.301 um
    * - east
-     - the corrected output (``out_*``), ``scan_out[15:0]``
+     - the corrected output (``out_*``), then ``scan_out[15:0]``
      - 58
+     - 0.845 um
    * - north, south
      - none
      - 0
+     -
 
-The supply pins are the lane's M9 straps, for ``VDD`` and ``VSS``.
+The supply pins are the lane's M9 straps, 2.0 um wide and running north to
+south across the core, 38 for ``VDD`` and 38 for ``VSS``. They alternate every
+4.0 um, from a ``VSS`` strap centred at x = 3.09 um to a ``VDD`` strap centred
+at x = 303.09 um.
 
 
 Clocks
@@ -84,6 +92,17 @@ Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. Hold is
 also checked at the fast corner.
 
 
+Resets
+======
+
+Both resets are synchronous to their own clocks. The lane registers
+``rst_core_n`` twice before it acts, so the core side enters and leaves reset
+two ``clk_core`` cycles after the port. The configuration state is cleared only
+when both resets are asserted together, so the top must hold both low for at
+least one ``clk_cfg`` cycle at power-on. The interface document gives the exact
+rules.
+
+
 Port budgets
 ============
 
@@ -102,10 +121,10 @@ input is driven by a ``BUFx2_ASAP7_75t_L``, and every output drives 4 fF.
    * - ``in_*`` (from the distributor at the far end of the column)
      - ``clk_core``
      - 445 ps
-     - 
+     -
    * - ``out_*`` (into the abutting equalizer)
      - ``clk_core``
-     - 
+     -
      - 355 ps
    * - ``s_axi_*``, ``rst_cfg_n``
      - ``clk_cfg``
@@ -152,11 +171,17 @@ the top's share is 2% less that figure.
      - Plan
      - Measured
    * - Lane power, functional mode
-     - 
+     -
      - set at integration
-   * - Static IR drop of the lane, worst rail
+   * - Static IR drop of the lane, worst rail, at placement with default
+       activity (estimate)
+     - 1.0%
+     - 1.44% (``VDD``)
+   * - Static IR drop of the lane, worst rail, at sign-off
      - 1.0%
      - set at integration
+
+The placement figure is already above the lane's share.
 
 
 Hand-off views
@@ -218,4 +243,8 @@ a fixed schedule.
    * - Latency, ``clk_core`` cycles
      - 184
      - 164
-     - set at integration
+     - 144
+
+The measured figure is the testbench's ``FIGURE latency_cycles``, the same in
+every run, and it equals the schedule in the plan. The plan's figure dates from
+before the RTL, whose transforms take fewer cycles than planned.

@@ -5,7 +5,7 @@ fdeq_lane interface
 The lane has a sample input on ``clk_core``, a corrected output on
 ``clk_core``, an AXI4-Lite configuration port on ``clk_cfg``, a reset for each
 clock, and scan ports. The arithmetic, the latency and the internal schedule
-are in the plan (``plan.rst``).
+are in the plan (fdeq_lane plan).
 
 
 Ports
@@ -23,18 +23,19 @@ Ports
    * - ``clk_core``
      - in
      - 1
-     - 
+     -
      - data path clock
    * - ``clk_cfg``
      - in
      - 1
-     - 
+     -
      - configuration clock, ``clk_core`` divided by two, rising edges aligned
    * - ``rst_core_n``
      - in
      - 1
      - ``clk_core``
-     - synchronous reset of the core side, active low
+     - synchronous reset of the core side, active low, which takes effect two
+       cycles after it is sampled (see Resets)
    * - ``rst_cfg_n``
      - in
      - 1
@@ -158,7 +159,8 @@ Ports
      - scan chain outputs, low in the RTL and connected by the layout flow
 
 The AXI4-Lite port has no PROT signals. Responses are OKAY (0b00) and SLVERR
-(0b10).
+(0b10). Every output of the lane except ``scan_out`` comes straight from a
+register.
 
 
 Sample stream
@@ -253,7 +255,7 @@ ignored. The reset value is the value after a reset of both domains.
    * - 0x008
      - SWAP
      - write only, reads 0
-     - 
+     -
    * - 0x010
      - MATRIX0
      - read and write
@@ -313,7 +315,8 @@ Fields
    * - STATUS
      - 2
      - ``swap_target``
-     - page named by the last SWAP write that took effect
+     - page of the pending swap, equal to ``active_page`` while no swap is
+       pending
    * - STATUS
      - 3
      - ``core_reset``
@@ -345,34 +348,42 @@ coefficient registers exist for k in [0, N), which is 0x800 to 0x9FC at
 N = 64. The counters are specified in the plan, the framing error counter
 above.
 
-A write to ID gets SLVERR and does nothing. Any address not in the table, and
-any address whose two low bits are not zero, is an error. A read of it returns
-0 with SLVERR, and a write gets SLVERR and does nothing.
+A write to ID, or one to STATUS with bit 3 low, is answered OKAY and changes
+nothing. Every other address is an error, which includes any address whose two
+low bits are not zero and the coefficient addresses from 0x800 + 8N upward. A
+read of it returns 0 with SLVERR, and a write gets SLVERR and does nothing.
+Reads of SWAP and of the coefficient registers return 0 with OKAY.
 
 
 AXI behaviour
 =============
 
-The slave takes one write and one read at a time.
+A write is accepted at the ``clk_cfg`` edge of its handshake. The slave takes
+one write and one read at a time, and the two channels are independent.
 
-* ``s_axi_awready`` and ``s_axi_wready`` rise together, and only in a cycle in
-  which ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high. The address and
-  the data are always taken in the same cycle.
-* ``s_axi_arready`` is high only while no read response is pending. The read
-  data follows one ``clk_cfg`` cycle after the read address handshake.
+* ``s_axi_awready`` and ``s_axi_wready`` are high together for one cycle. They
+  rise in the cycle after one in which ``s_axi_awvalid`` and ``s_axi_wvalid``
+  are both high, no write is in progress and no hold below applies. Address and
+  data are therefore taken at the same edge, and every write waits at least one
+  cycle.
+* A write that the AXI side completes alone (ID, STATUS, an error address or a
+  wrong strobe) has ``s_axi_bvalid`` high in the cycle after its handshake.
+* A write that needs the core side has ``s_axi_bvalid`` high one cycle later,
+  in the second cycle after its handshake (see Requests to the core side).
+* ``s_axi_arready`` is high in every cycle in which no read is in progress.
+  ``s_axi_rvalid`` rises with the data in the cycle after the read handshake,
+  and ``s_axi_arready`` rises again in the cycle after the response is taken.
+  The slave thus serves at most one read every two cycles.
 * ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high, with their data, until
   ``s_axi_bready`` or ``s_axi_rready`` is high.
 * Reads never need the core side. They are served whenever ``rst_cfg_n`` is
   high, also while the core is in reset.
 
-A write to STATUS, to ID, to an unmapped address, or one whose strobe is wrong
-is completed by the AXI side alone. Writes to SWAP, MATRIX0, MATRIX1, the
-counters and the coefficient registers need the core side. They are answered
-once the core has acted.
-
-Writes are held (``s_axi_awready`` and ``s_axi_wready`` low) as follows. The
-hold depends on the address only, so a write with a wrong strobe to a held
-address waits like any other and then gets SLVERR.
+A write is in progress from its handshake until its response is taken. Writes
+that need the core side (SWAP, MATRIX0, MATRIX1, the counters, COEF_A and
+COEF_B) are also held as follows. The hold depends on the address only, so a
+write with a wrong strobe to such an address waits like any other and then gets
+SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -380,48 +391,50 @@ address waits like any other and then gets SLVERR.
 
    * - Writes to
      - Held while
-   * - every address
-     - ``rst_cfg_n`` is low, or the response of the previous write has not
-       been taken yet, or the core has not dropped its acknowledge of the
-       previous request
    * - SWAP, MATRIX0, MATRIX1, counters, COEF_A, COEF_B
-     - also while ``rst_core_n`` is low at a ``clk_cfg`` edge, or the core's
-       reset flag is up
+     - the core is in reset or its reset flag is up
    * - COEF_A, COEF_B
      - also while ``swap_pending`` is 1
+
+The hold is decided at the ``clk_cfg`` edge that raises ``s_axi_awready``, one
+cycle before the handshake. A core reset that reaches the core in that cycle
+does not withdraw the ready signals, and the write then ends in SLVERR without
+acting.
 
 
 Requests to the core side
 =========================
 
 An accepted write that needs the core side becomes a request, a level held by
-the AXI side until the core acknowledges it. The two clocks are synchronous, so
+the AXI side until the core answers it. The two clocks are synchronous, so
 the request and the acknowledge need no synchronizer.
 
-1. The AXI side raises the request with the write's address and data.
-2. The core acts on the request when the request is high, the core has seen it
-   low since its own reset ended, its reset flag is low, and it has not yet
-   acknowledged this request. It performs the write and raises the acknowledge.
-3. When the AXI side sees the acknowledge, it sends the response with OKAY and
-   drops the request.
-4. The core drops the acknowledge when it sees the request low. The AXI side
-   accepts no further write until it sees the acknowledge low.
+1. The AXI side raises the request at the write's handshake edge, with the
+   write's address and data.
+2. The core acts at the next ``clk_core`` edge, half a ``clk_cfg`` cycle later,
+   if the core is not in reset at that edge, its reset flag is low, it has seen
+   the request low since its own reset ended and it has not yet acknowledged
+   this request. It performs the write and raises the acknowledge.
+3. At the next ``clk_cfg`` edge the AXI side drops the request and raises the
+   response. The response is SLVERR if it sees the core's reset flag, and
+   OKAY if it sees the acknowledge.
+4. The core drops the acknowledge at the next ``clk_core`` edge, which is
+   before the AXI side can accept another write.
 
-The core side keeps a sticky reset flag, which is set while ``rst_core_n`` is
-low. For its first two cycles after the reset the core ignores the clear pulse
-from the AXI side. After that it clears the flag on that pulse. The AXI side
-sends a clear pulse of one ``clk_cfg`` cycle whenever it sees the flag high and
-did not send one in the previous cycle, and it sets STATUS.core_reset each time.
+The core cannot act at any later edge, because its reset flag stays up until
+the AXI side has seen it. A write that ends in SLVERR has therefore not acted,
+and one that ends in OKAY has acted exactly once. This holds for a core reset
+as short as one ``clk_core`` cycle, at either phase of ``clk_cfg``.
 
-If the AXI side sees the flag while it waits for the acknowledge, it sends the
-response with SLVERR and drops the request. Such a write has acted at most
-once. It has not acted if it was pending across the core reset, and it has
-acted once if the core served it in the cycle just before the reset. This holds
-for a core reset as short as one ``clk_core`` cycle, at either phase of
-``clk_cfg``.
+The core side keeps a sticky reset flag, which is set at every ``clk_core``
+edge at which the core is in reset. For the first two ``clk_core`` edges after
+its reset ends, the core ignores the clear pulse from the AXI side. After that
+it clears the flag on that pulse. The AXI side sends a clear pulse of one
+``clk_cfg`` cycle whenever it sees the flag high and did not send one in the
+previous cycle, and it sets STATUS.core_reset each time.
 
 Every write is idempotent, so after a core reset you repeat each write that
-ended in SLVERR. An OKAY response means that the write has acted exactly once.
+ended in SLVERR.
 
 
 Page swap
@@ -431,22 +444,25 @@ The coefficients are held in two pages. The weighting reads the active page,
 and coefficient writes go to the other one, the shadow page. A SWAP write names
 the page to activate.
 
-When the core acts on a SWAP write that names the shadow page, it sets
-``swap_target`` to that page and ``swap_pending`` to 1. The swap is applied at
-the next block boundary of the weighting, or at once if no block is being read
-by the weighting. ``active_page`` then takes the target and ``swap_pending``
+When the core acts on a SWAP write, ``swap_target`` takes the named page.
+``swap_pending`` becomes 1 if the named page differs from the active page, and
+0 otherwise. A pending swap is applied at the next block boundary of the
+weighting, or at the next ``clk_core`` edge if no block is in stage 1 or 2 of
+the weighting slice. ``active_page`` then takes the target and ``swap_pending``
 returns to 0. A block's weighting reads take 32 cycles, so a swap stays pending
 for at most one block's reads, even if the stream stops.
 
-The write response follows as soon as the core has acted, without waiting for
-the swap to apply. If no block is in the weighting, a STATUS read accepted
-after the response shows the new active page and ``swap_pending`` low.
+The write response follows at once, without waiting for the swap to apply. If
+no block is in the weighting, a STATUS read accepted after the response shows
+the new active page and ``swap_pending`` low.
 
-Every block is weighted with one page. The block boundary is the block's first
-weighting read, a fixed number of cycles after its ``in_block_start`` beat
-(see the latency table in the plan). A block whose boundary comes before the
-SWAP write is accepted uses the old page. A block whose boundary comes after the
-write's response uses the new page. A block in between can use either.
+Every block is weighted with one page. A block's boundary is the
+``clk_core`` edge that ends cycle T + 69, where T is the cycle of its
+``in_block_start`` beat at the port (stage 1 of the weighting slice in the
+plan's latency table). The block uses the target of a pending swap, or else the
+active page, as they stand just before that edge, and a pending swap is applied
+at that edge. A SWAP write that the core acts on at the boundary edge or later
+leaves the block on its old page.
 
 After power-on the coefficient memories hold unknown values, and the active
 page is 0. You load page 1, write SWAP with page 1, and then load page 0 as the
@@ -457,19 +473,26 @@ Matrix update
 =============
 
 The matrix values change when the core acts on a MATRIX0 or MATRIX1 write. A
-block uses the values held when its first beat enters the matrix stage, a fixed
-number of cycles before its first output beat (see the latency table in the
-plan). A block whose first beat enters before the write is accepted uses the
-old values, and a block that enters after the response uses the new ones. A
-block in between can use either, never a mix of the two.
+block copies the values that stand just before the ``clk_core`` edge that ends
+cycle T + 140, four cycles before its first output beat, and uses the copy for
+all its beats. A write that the core acts on at that edge or later reaches the
+next block.
 
-The two rows are separate writes. A block that enters between the MATRIX0 write
-and the MATRIX1 write uses the new first row and the old second row. If no
-block may see that mix, you change the matrix while the stream is stopped.
+The two rows are separate writes. A block that takes its copy between the
+MATRIX0 write and the MATRIX1 write uses the new first row and the old second
+row. If no block may see that mix, you change the matrix while the stream is
+stopped.
 
 
 Resets
 ======
+
+The core is in reset at a ``clk_core`` edge if ``rst_core_n`` was low two
+edges earlier. If ``rst_core_n`` is low in cycle c, the core is in reset at the
+edge that ends cycle c + 2. The sample input is delayed by the same two
+cycles, so a beat meets the framer in the same reset state that it met at the
+port. The AXI side sees the core's reset at its own edges from the same
+delayed signal.
 
 .. list-table::
    :header-rows: 1
@@ -481,11 +504,11 @@ Resets
    * - ``rst_core_n`` alone
      - Flushes the data path, so every block in flight is lost. Clears the
        overlap store, so the next block starts from zero history. Holds
-       ``out_valid`` low from the first ``clk_core`` edge at which the reset
-       is low until the first good block accepted after the reset. Raises the
-       core's reset flag, which sets STATUS.core_reset. Keeps the macro
-       contents and the configuration state, counters included. A pending
-       request completes with SLVERR.
+       ``out_valid`` low from cycle c + 3, where c is the first cycle in which
+       ``rst_core_n`` is low, until the first good block accepted after the
+       reset. Raises the core's reset flag, which sets STATUS.core_reset. Keeps
+       the macro contents and the configuration state, counters included. A
+       pending request completes with SLVERR and does not act.
      - one ``clk_core`` cycle
    * - ``rst_cfg_n`` alone
      - Stops the AXI slave. All ready and valid outputs are low until the reset
@@ -494,32 +517,36 @@ Resets
        its coefficients and matrix, and the configuration state is kept.
      - one ``clk_cfg`` cycle
    * - both
-     - Clears the configuration state at a ``clk_core`` edge at which both
-       resets are low. The active page becomes 0, no swap is pending,
-       ``swap_target`` becomes 0, the matrix becomes the identity and the five
-       counters become 0. The coefficient memories are never cleared.
-     - ``rst_core_n`` low for one ``clk_core`` cycle while ``rst_cfg_n`` is
-       low
+     - Clears the configuration state. The active page becomes 0, no swap is
+       pending, ``swap_target`` becomes 0, the matrix becomes the identity and
+       the five counters become 0. The coefficient memories are never cleared.
+     - ``rst_cfg_n`` low at a ``clk_cfg`` edge, and ``rst_core_n`` low at
+       that edge or at the ``clk_core`` edge before it
 
 The configuration state is ``active_page``, ``swap_pending``,
-``swap_target``, the four matrix values and the five counters. You assert both
-resets at power-on, because nothing else clears it. STATUS.core_reset then
-reads 1, since the AXI side sees the core's reset flag when its own reset ends.
+``swap_target``, the four matrix values and the five counters. It is cleared
+two ``clk_core`` cycles after the edge at which ``rst_core_n`` is sampled low.
+If you hold both resets low together for at least one ``clk_cfg`` cycle, the
+rule above is met. You do so at power-on, because nothing else clears the
+configuration state. STATUS.core_reset then reads 1, since the AXI side sees
+the core's reset flag when its own reset ends.
 
-A swap that was pending at a core reset stays pending, and it is applied once
-the reset ends, because no block is then in the weighting.
+A swap that was pending at a core reset stays pending, and it is applied at the
+first edge after the core's reset ends, because no block is then in the
+weighting.
 
 After either reset ends, a transfer or a beat can arrive in the very first
 cycle.
 
-* A beat with ``in_block_start`` in the first ``clk_core`` cycle after
-  ``rst_core_n`` rises is accepted as a block start.
-* After ``rst_core_n``, reads are served as usual. Writes that need the core
-  side are held until the AXI side has cleared the core's reset flag, which
-  takes a few ``clk_cfg`` cycles. The number of cycles is not part of the
-  interface.
-* After ``rst_cfg_n``, the slave serves a transfer presented in its first
-  cycle, but it can hold the ready signals low for some cycles first.
+* A beat with ``in_block_start`` in the first cycle in which ``rst_core_n`` is
+  high again is accepted as a block start.
+* After a core reset, reads are served as usual. Writes that need the core side
+  are held until the core's reset has ended and the AXI side has cleared its
+  reset flag, which takes a few ``clk_cfg`` cycles. The number of cycles is not
+  part of the interface.
+* After ``rst_cfg_n``, ``s_axi_arready`` is high in the first cycle, and a
+  write presented in the first cycle is accepted at the end of the second
+  unless a hold applies.
 
 
 Requests that meet
@@ -531,17 +558,16 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - A read and a write accepted in the same cycle, to any addresses
+   * - A read and a write accepted at the same edge, to any addresses
      - They are independent. The read returns the value before the write.
-   * - A read accepted after a write was accepted and before its response,
-       at the same address
-     - The read returns the old or the new value. The order is free.
-   * - A read accepted after a write's response
-     - The read returns the value after the write.
+   * - A read accepted at a later edge than a write
+     - The read returns the value after the write. ``active_page`` and
+       ``swap_pending`` change later, at a block boundary, and the counters
+       count on.
    * - Two writes back to back, to any addresses
-     - The second is accepted only after the first is complete. They act in
-       the order accepted, each exactly once. At one address the second value
-       stands.
+     - The second is accepted only after the first one's response is taken.
+       They act in the order accepted, each exactly once. At one address the
+       second value stands.
    * - COEF_A[k] and COEF_B[k] of one bin
      - Each write changes only its own half of the bin.
    * - A coefficient write while ``swap_pending`` is 1
@@ -552,32 +578,35 @@ Requests that meet
        swap has been applied yet, because it is held while the swap is
        pending.
    * - A coefficient write and the weighting's reads
-     - They never meet. Writes go to the shadow page, which the weighting does
-       not read.
-   * - A SWAP write that names the active page
-     - It changes nothing, ``swap_pending`` stays 0, and the response is OKAY.
-   * - A SWAP write while a swap is pending
-     - It changes nothing, because it names either the pending target or the
-       active page. A pending swap can't be cancelled.
-   * - A SWAP write and a block boundary of the weighting in the same cycle
-     - The block uses one page, either the old or the new one.
-   * - A matrix write and a block's first beat at the matrix stage in the
-       same cycle
-     - The block uses one set of values, either the old or the new one.
-   * - A counter clear and a counted event in the same ``clk_core`` cycle
-     - The clear applies first and the event is counted, so the counter then
-       holds the events of that cycle. No event is lost.
+     - They never meet. Writes go to the shadow page, which no block reads.
+   * - A SWAP write that names the active page, with no swap pending
+     - It changes nothing, and the response is OKAY.
+   * - A SWAP write that names the pending target
+     - It changes nothing.
+   * - A SWAP write that names the active page while a swap is pending
+     - It cancels the pending swap, and ``swap_pending`` returns to 0. If the
+       core acts on it at the edge that applies the pending swap, the swap is
+       applied and a swap back to the named page becomes pending. Either way
+       the named page is active after the next block boundary.
+   * - A SWAP write acted on at a block's boundary edge
+     - The block uses the old page. The swap stays pending and is applied at
+       the next boundary, or once the block has left stage 2 of the slice.
+   * - A matrix write acted on at the edge at which a block copies the matrix
+     - The block uses the old values, and the next block the new ones.
+   * - A counter clear and counted events at the same ``clk_core`` edge
+     - The clear wins. The events that reach the counter at that edge are
+       lost, and the counter counts from 0 at the next edge.
    * - A counter at 0xFFFF and a further event
      - The counter stays at 0xFFFF until it is cleared.
-   * - A write of 1 to STATUS.core_reset in the cycle in which the AXI side
-       sees the core's reset flag
-     - The bit stays set.
+   * - A write of 1 to STATUS.core_reset at an edge at which the AXI side sees
+       the core's reset flag
+     - The bit stays set. It can be cleared only once the flag is down, so it
+       stays set while the core is in reset.
    * - A write that needs the core side, pending across a core reset
-     - SLVERR, and the write has acted at most once.
+     - SLVERR, and the write has not acted.
    * - A write in flight across a reset of ``clk_cfg``
      - No response. The write may or may not have acted.
 
-A clear acts at one ``clk_core`` edge between the write's acceptance and its
-response, so a testbench treats the events in that window as uncertain. The
-same holds for the block boundaries and the matrix stage entries that fall
-between a SWAP or MATRIX write's acceptance and its response.
+The core acts on a write at the ``clk_core`` edge between the write's
+acceptance and its response. A testbench that knows the acceptance edge can
+therefore predict the outcome of every case above that involves the core side.

@@ -16,7 +16,7 @@ AXI4-Lite slave runs on ``clk_cfg``.
 
 This plan is the lane's specification, with its floorplan and clocking. The
 ports, the stream rules and the registers are specified in the interface
-document (``interface.rst``).
+document (fdeq_lane interface).
 
 
 Size parameter
@@ -26,7 +26,7 @@ The transform size is the top-level parameter ``N``. It is 64 in every build
 and every test. The values 32 and 128 are legal for trial synthesis, which
 checks their size and timing. Throughput is 2(N-16)/N samples per cycle, which
 is 1.5 at N = 64. The macro depths fit N = 128. The arithmetic definitions
-below are written for N = 64.
+and the cycle counts below are written for N = 64.
 
 
 Stream contract
@@ -36,8 +36,9 @@ A block carries 48 new samples in 24 consecutive valid beats of two samples
 each, with ``in_block_start`` on the first beat. While the stream runs, block
 starts are exactly 32 cycles apart, and both transforms run back to back at
 two samples per cycle. The 16 samples ahead of the new ones are the last 16
-samples of the previous accepted block, or zero after a core reset. A frame of 32 cycles with
-no block start is idle, and the output shows an idle frame at the same place.
+samples of the previous accepted block, or zero after a core reset. A frame of
+32 cycles with no block start is idle, and the output shows an idle frame at
+the same place.
 
 Output follows the same shape, 24 consecutive valid beats with
 ``out_block_start`` on the first. A block that broke the stream rules is
@@ -57,61 +58,57 @@ each block correctly for any spacing of 32 cycles or more.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 50 10 10
+   :widths: 18 22 50 10
 
    * - Unit
      - Module
      - Function
-     - Planned cycles
-     - Measured cycles
+     - Cycles
+   * - Input registers
+     - ``fdeq_lane``
+     - Two registers on the sample input, which delay it as far as the core
+       reset pipeline delays the reset
+     - 2
    * - Input framer
      - ``in_framer``
-     - Input registers, overlap store and first-half store, so that the first
+     - Input register, overlap store and first-half store, so that the first
        butterfly sees x[n] and x[n+32] together
-     - 9
-     - set at integration
+     - 10
    * - Forward transform
      - ``fwd_fft``
      - Two-parallel radix-2² feedforward FFT, decimation in frequency
-     - 51
-     - set at integration
+     - 41
    * - Reorder store
      - ``bin_store``
-     - Writes each output pair as one word and reads the word with its mirror
+     - Writes each output pair as one word and reads it back with its mirror
        word
-     - 18
-     - set at integration
+     - 16
    * - Weighting slice
-     - ``bin_weight``, ``coef_store``
-     - Six register stages from the read address to the inverse transform's
-       input register
-     - 6
-     - set at integration
+     - ``bin_store``, ``coef_store``, ``bin_weight``
+     - Stage 1 (read address) to stage 6 (the inverse transform's input
+       register)
+     - 5
    * - Inverse transform
      - ``inv_fft``
      - Two-parallel radix-2² feedforward IFFT, decimation in time
-     - 51
-     - set at integration
+     - 41
    * - Output select
      - ``out_select``
      - Pairs to consecutive samples, discard of the first 16 samples, own
        output register, suppression of bad blocks
      - 25
-     - set at integration
    * - I/Q matrix
      - ``iq_matrix``
      - Real 2x2 matrix on each sample, output registers at the ports
      - 4
-     - set at integration
    * - Configuration
      - ``cfg_axi``, ``cfg_core``
      - AXI4-Lite slave on ``clk_cfg`` and its agent on ``clk_core``
-     - 
-     - 
+     -
 
 The SRAM macros and the clock gate sit behind the wrappers
-``sram_64x64_1r1w``, ``sram_32x46_1r1w`` and ``lane_clock_gate``. The forward
-and inverse transforms must each stay within 51 cycles.
+``sram_64x64_1r1w``, ``sram_32x46_1r1w`` and ``lane_clock_gate``. Each
+transform must stay within 51 cycles.
 
 
 Number formats
@@ -196,7 +193,10 @@ Scaling schedule
 
 Without clamps the forward transform gives X = DFT(u)/64 and the inverse gives
 y = 64·IDFT(Y), the unnormalized sum. With A = 1024 (1.0), B = 0 and the
-identity matrix, the output is 4·x for the new samples.
+identity matrix, the output of the new samples is close to 4·x but not equal
+to it, because the forward transform rounds at every butterfly and twiddle. The
+model's self-test (``python3 model/fdeq_model.py --self-test``) finds a
+deviation of about 2 LSB rms on random blocks.
 
 
 Forward transform
@@ -222,6 +222,10 @@ four steps.
    rounded half to even. The result is re = SAT(RHE(ar·c - ai·s, 8), 11) and
    im = SAT(RHE(ar·s + ai·c, 8), 11). For e = 0 the step is an exact identity.
 
+A halved sum always fits in 11 bits. A halved difference clamps only when it is
+2047, since RHE(2047, 1) = 1024, so forward butterflies can count saturation
+events.
+
 After the last rank, position p holds X[bitrev6(p)]. Word j, for j in [0, 32),
 is the pair {X[j], X[j+32]}, which sits at positions 2m and 2m+1 with
 j = bitrev5(m). The transform emits word bitrev5(m) at relative cycle m of the
@@ -246,8 +250,8 @@ for each component. With X[k] = (xr, xi), the partner P = X[(64 - k) mod 64] =
    im = ar·xi + ai·xr + bi·pr - br·pi
 
 Pre-adds and three-multiplier forms can be used, as long as the exact sums are
-the same. A and B come from the page that the block samples at the start of its
-weighting.
+the same. A and B come from the page that the block samples at stage 1 of the
+weighting slice.
 
 The weighting computes two bins per cycle, Y[j] and Y[j+32]. It reads word j
 and the mirror word that holds the partners of both bins, and the pairing rule
@@ -299,9 +303,9 @@ The matrix is applied to each sample (yi, yq)::
    out_i = SAT(RHE(m00·yi + m01·yq, 11), 10)
    out_q = SAT(RHE(m10·yi + m11·yq, 11), 10)
 
-The identity matrix is m00 = m11 = 1024 and m01 = m10 = 0. A block uses the
-matrix values held when its first beat enters ``iq_matrix``, so a block never
-mixes two sets.
+The identity matrix is m00 = m11 = 1024 and m01 = m10 = 0. ``iq_matrix`` copies
+the four values from ``cfg_core`` at the clock edge that takes a block's first
+beat, and uses that copy for the whole block, so a block never mixes two sets.
 
 
 Saturation counters
@@ -309,26 +313,36 @@ Saturation counters
 
 Four 16-bit counters add the saturation events of their unit. Each clamped
 component of each operation result is one event, counted on valid block data
-only, so data of idle cycles never counts. A counter stops at 0xFFFF. Bad
-blocks are processed and counted like good ones.
+only, so data of idle cycles never counts. A counter stops at 0xFFFF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 20 55 25
 
    * - Counter
      - Events counted
+     - Count per cycle
    * - Forward
-     - butterflies, trivial rotations and twiddles of the forward transform
+     - butterfly differences, trivial rotations and twiddles of the forward
+       transform
+     - 6 bits
    * - Weighting
      - the four output components Y of each cycle
+     - 3 bits
    * - Inverse
      - twiddles, butterflies and trivial rotations of the inverse transform
+     - 6 bits
    * - Matrix
      - the four output components of each beat
+     - 3 bits
+
+A bad block is transformed and weighted like a good one, so its forward,
+weighting and inverse events are counted. It never reaches the matrix, so it
+adds no matrix events.
 
 The framing error counter is the fifth counter. Its rule and the registers of
-all five are in the interface document.
+all five are in the interface document, with the outcome of a clear that meets
+an event.
 
 
 Weighting slice
@@ -336,51 +350,49 @@ Weighting slice
 
 The weighting slice runs from the read address of the reorder banks to the
 inverse transform's input register. Its depth is limited to nine register
-stages, SRAM read included, and the plan uses six. The stage numbers are fixed,
+stages, SRAM read included, and the RTL uses six. The stage numbers are fixed,
 because the mirror read schedule and the page swap are aligned to them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 60
+   :widths: 8 34 58
 
    * - Stage
      - Registers
      - Work ahead of the register
    * - 1
-     - read address of ``bin_store`` and of ``coef_store``
-     - read order j = bitrev5(m) from the block token, bank select, page
-       sample at the block's first read
+     - read address and bank enables of ``bin_store``, with ``rd_first``
+     - read order j = bitrev5(m) from the block token, bank select. The
+       coefficient macros take the same word address, and the page enable is
+       chosen from ``page_next`` in the block's first read cycle.
    * - 2
-     - macro read
-     - read of the word's bank, the mirror word's bank and the coefficient
-       macros
+     - macro read, lane selects of ``bin_store``
+     - read of the word's bank, the mirror word's bank and the block's two
+       coefficient macros
    * - 3
-     - mirror steering and page select
+     - mirror steering (``bin_store``), page select (``coef_store``)
      - choice of the word's bank and the mirror word's bank, straight or
        crossed lanes, choice of the page's A and B
    * - 4
-     - arithmetic
-     - pre-adds with the conjugation folded into their sign, first partial
-       products
+     - three products of each of the four complex multipliers
+     - pre-adds, with the conjugation of the partner folded into the sign of
+       the sample pre-add, and the multiplies
    * - 5
-     - arithmetic
-     - compression of the partial products
+     - complex products
+     - post-adds
    * - 6
      - inverse transform input
-     - final sums, rounding and saturation
+     - sum of the direct and mirror products, rounding and saturation
 
-The arithmetic of four complex multipliers with pre-adds is about 2.1 ns of
-logic at the slow corner, so stages 4, 5 and 6 are filled evenly. The cuts
-inside the arithmetic are settled from placed timing during trial synthesis. A
-seventh stage can be added only as a transport register toward the east band,
+A seventh stage can be added only as a transport register toward the east band,
 if placed timing shows the need, and this table then records it.
 
-The forward transform writes word j of block parity b into bank {b, j >= 16}
-at address j mod 16. A word and its mirror word therefore lie in different
-banks, except words 0 and 16. The mirror of a word can be written up to 15
-cycles after the word's own turn, so the first read comes at least 16 cycles
-after the block's first write. No address is ever read and written at the same
-clock edge.
+The forward transform writes word j of block parity b into bank
+2b + (j >= 16) (``u_bank0`` to ``u_bank3``) at address j mod 16. A word and
+its mirror word therefore lie in different banks, except words 0 and 16, which
+are read from one bank only. The mirror of a word can be written up to 15
+cycles after the word's own turn, which sets the reorder store's delay. No
+address is ever read and written at the same clock edge.
 
 
 Latency
@@ -388,47 +400,49 @@ Latency
 
 The latency is the number of ``clk_core`` cycles from the input beat that
 carries sample x[16+2t] of a block to the output beat that carries its
-corrected value. Beat t of a block enters at cycle T + t, where T is the cycle
-of its ``in_block_start`` beat, and leaves at cycle T + L + t. The latency L is
-therefore the same for every sample. It must not exceed 184 cycles.
+corrected value. Beat t of a block is at the input port in cycle T + t, where
+T is the cycle of its ``in_block_start`` beat, and leaves in cycle T + L + t,
+so the latency L is the same for every sample. It must not exceed 184 cycles.
 
-The first token of a block reaches each unit boundary at a fixed cycle after T.
+The first token of a block reaches each boundary in a fixed cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 15 35
+   :widths: 46 14 40
 
    * - Boundary
      - Cycle
      - Reason
+   * - beat 0 at the framer
+     - T + 2
+     - the input registers
    * - first pair {x[0], x[32]} at the forward transform input
-     - T + 9
-     - x[32] arrives in beat 8, and the input register adds one cycle
+     - T + 12
+     - x[32] arrives in beat 8, then passes the framer's input and output
+       registers
    * - word 0 at the forward transform output
-     - T + 60
-     - 51 cycles of forward transform
-   * - stage 1 of the weighting slice
-     - T + 79
-     - 16 cycles are the least that the mirror order allows, and 3 are left
-       for write and transport registers along the middle band
+     - T + 53
+     - forward transform
+   * - stage 1 of the weighting slice (``rd_first``)
+     - T + 69
+     - the least delay that the mirror order allows
    * - stage 6, the inverse transform input
-     - T + 84
+     - T + 74
      - five more slice stages
    * - pair {y[0], y[32]} at the inverse transform output
-     - T + 135
-     - 51 cycles of inverse transform
-   * - beat 0 at the output select output
-     - T + 160
-     - beat 7 needs y[31], which leaves the inverse transform at T + 166, one
-       cycle before beat 7 leaves at T + 167
+     - T + 115
+     - inverse transform
+   * - beat 0 at the output select output (``sel_first``)
+     - T + 140
+     - beat 7 needs y[31], which leaves the inverse transform in cycle
+       T + 146, one cycle before beat 7 leaves in cycle T + 147
    * - beat 0 at the output ports
-     - T + 164
-     - four cycles of matrix
+     - T + 144
+     - matrix
 
-The planned latency is 164 cycles. The framer may take 10 cycles instead of 9
-if placed timing needs a transport register after the input pins, and the
-latency is then 165. The testbench measures the latency of every sample and
-fails if two samples differ. The measured figure is in the integration notes.
+The latency is therefore 144 cycles. The testbench measures the latency of
+every block of every run, fails if two blocks differ, and prints it as
+``FIGURE latency_cycles`` in every run that carries samples.
 
 
 Memories
@@ -491,28 +505,45 @@ worst case.
 
 ``rst_core_n`` and ``rst_cfg_n`` are synchronous and active low, one for each
 clock. Control registers (tokens and state) are reset, and pure datapath
-registers are not. The configuration state survives a reset of either domain
-alone and is cleared only while both resets are asserted. The interface
-document specifies each reset, the request handshake across the two clocks and
-the minimum widths.
+registers are not.
+
+``rst_core_n`` is registered at the west edge and registered again before it
+fans out to the units, to ``cfg_core`` and to ``cfg_axi``. The sample input
+passes two registers as well, so every beat reaches the framer in the same
+cycle as the reset state that it met at the port. ``rst_cfg_n`` resets
+``cfg_axi`` directly, and a copy registered on ``clk_cfg`` tells ``cfg_core``
+that the AXI side is in reset. The configuration state survives a reset of
+either domain alone and is cleared only when both are asserted together. The
+interface document gives each reset's exact timing, the request handshake
+across the two clocks and the minimum widths.
 
 
 Scan and clock gating
 =====================
 
-Scan is full scan with 16 chains, stitched by the layout flow. The RTL has the
-ports ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_out``
-tied low. The ``clk_cfg`` registers have a chain of their own, so no chain mixes
-clocks. ASAP7 scan flip-flops have only an inverted output, so chains invert,
-and the shift simulation allows for that. Scan shift runs both clocks at
-100 MHz.
+Scan is full scan with 16 chains, stitched by the layout flow from the first
+placement. The RTL has the ports ``scan_en``, ``scan_in[15:0]`` and
+``scan_out[15:0]``, with ``scan_out`` tied low. The ``clk_cfg`` registers form
+chain 0 on their own, so no chain mixes clocks. ASAP7 scan flip-flops have only
+an inverted output, so chains invert, and the shift simulation allows for that.
+Scan shift runs both clocks at 100 MHz.
 
 Clock gates are instances of ``lane_clock_gate``, which holds the kit's
 integrated clock gate ``ICGx1_ASAP7_75t_L``. Its test enable is ``scan_en``.
-A gate is enabled while its reset is asserted, so that the synchronous reset
-reaches the registers behind it. Gates are placed only on large register banks
-(the framer stores, the transform pipelines while no block is in flight and
-the configuration registers). The RTL has no other clock gating.
+A gate in front of reset registers is enabled while that reset is asserted, so
+that the synchronous reset reaches them. Gates stand only in front of register
+banks, as follows.
+
+* The framer's stores, one gate for each stored beat.
+* Each pair of steps of both transforms, while no block is in them.
+* The steering registers of ``bin_store``, the page select registers of
+  ``coef_store`` and the arithmetic registers of ``bin_weight``, while no word
+  is in the slice.
+* The block's matrix copy in ``iq_matrix``.
+* The request and read data registers of ``cfg_axi``, and the matrix and
+  coefficient write registers of ``cfg_core``.
+
+The RTL has no other clock gating.
 
 
 Floorplan
@@ -521,45 +552,40 @@ Floorplan
 Outline
 -------
 
-The core is sized for 52% utilization, cells and macros together. The die is a
+The core is sized for 52% utilization, cells and macros together, from the
+first synthesis with its flip-flops counted as scan flip-flops. The die is a
 6:1 rectangle with its long axis east to west, and the core is derived inside
-it with a margin of 2 um on every side. Rows are 0.27 um high.
+it with margins of 2.16 um (40 sites) east and west and 1.08 um (4 rows) north
+and south. Rows are 0.27 um high. The outline is frozen from these figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 65 35
 
    * - Figure
-     - Plan
-     - At RTL freeze
+     - Value
+   * - Cell area of the first synthesis
+     - 5,650.5 um²
+   * - Added by the swap to scan flip-flops
+     - 597.3 um²
    * - Macro area (four 8.36 x 28.0 um, four 6.08 x 16.8 um)
-     - 1,345 um²
-     - 1,345 um²
-   * - Cell area (52,000 cells at 0.135 um² on average)
-     - 7,020 um²
-     - set at integration
-   * - Core area, (cells + macros) / 0.52
-     - 16,090 um²
-     - set at integration
-   * - Die height H, solved from (6H - 4)(H - 4) = core area
-     - 54.1 um
-     - set at integration
-   * - Core height, rounded up to whole rows
-     - 50.22 um (186 rows)
-     - set at integration
-   * - Die, 6:1 around that core
-     - 325.3 x 54.2 um
-     - set at integration
+     - 1,344.9 um²
+   * - Core area, their sum / 0.52
+     - 14,601.4 um²
+   * - Die height H, solved from (6H - 4.32)(H - 2.16) = core area
+     - 50.78 um
+   * - Die height rounded up to whole rows
+     - 51.03 um (189 rows)
+   * - Die
+     - 306.18 x 51.03 um
    * - Core
-     - 321.3 x 50.2 um
-     - set at integration
-   * - Utilization at the planned cell area
-     - 51.8%
-     - set at integration
+     - 301.86 x 48.87 um (181 rows)
+   * - Utilization at the floorplan with the current netlist, taps included
+     - 52.2%
 
-The first synthesis with scan flip-flops gives the cell area, and the outline
-is frozen from it at RTL freeze. The plan's average cell area allows for about
-one cell in six being a scan flip-flop of 0.36 um².
+The floorplan stage prints the area of the netlist it reads and warns when the
+fixed die height is more than four rows from the height that the netlist asks
+for.
 
 Bands
 -----
@@ -568,49 +594,119 @@ The data flows west to east through three bands.
 
 * The west band holds the input pins, the framer, the forward transform, the
   AXI slave and ``cfg_core``.
-* The middle band holds the weighting logic along the core's centre line, with
-  the four reorder banks west of it and the four coefficient macros east of it.
+* The middle band holds the weighting logic along the core's centre line, in a
+  48 um strip between the inner macro columns, with two macro columns on each
+  side of it.
 * The east band holds the inverse transform, the output select, the matrix and
   the output pins.
 
-The width of each band follows the cell area of its units from the first
-synthesis.
+The bands are not fenced. The pins and the macro columns anchor them, and
+timing-driven placement places each unit between them.
 
 Macro placement
 ---------------
 
-* Every macro stands upright, its long side north to south, against the north
-  or the south core edge.
-* Its M4 signal pins face the weighting logic. A macro west of the logic is
-  mirrored (MY), and a macro east of it is in R0.
-* The reorder banks form two columns, ``u_bank0`` north and ``u_bank1`` south
-  in the first, ``u_bank2`` north and ``u_bank3`` south in the second.
-* A 64x64 macro is 28 um tall, more than half the core, so the coefficient
-  macros alternate between the north and south edges at different x
-  positions, in the order ``u_coef_p0_lo`` (north), ``u_coef_p0_hi`` (south),
-  ``u_coef_p1_lo`` (north) and ``u_coef_p1_hi`` (south).
-* Every macro keeps a placement halo of 2 um, and its hold buffers are placed
-  in the rows next to the halo.
-* A row segment between two macros must be at least 14 um long after the
-  halos, or it is blocked for placement. A shorter segment gets no tap cell,
-  and every cell must lie within 30 um of a tap along both of its wells.
+Every macro stands upright against the north or the south core edge, and its
+signal pins face the centre line. The kit puts every signal pin of these
+macros on the west edge, so the macros west of the centre line are mirrored
+(MY) and those east of it are in R0. Each column holds one coefficient macro
+and one reorder bank, flush with opposite core edges, so the coefficient
+macros alternate north and south from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Column
+     - North edge
+     - South edge
+   * - west outer
+     - ``u_coef_p0_lo``
+     - ``u_bank0``
+   * - west inner
+     - ``u_bank2``
+     - ``u_coef_p1_lo``
+   * - east inner
+     - ``u_coef_p0_hi``
+     - ``u_bank1``
+   * - east outer
+     - ``u_bank3``
+     - ``u_coef_p1_hi``
+
+The pin edge of an inner column lies 24 um from the centre line, and the outer
+column of each side leaves a channel of 20 um to the inner one. A column's two
+macros and their halos fill the core's height, so no row runs between them.
+
+* Every macro keeps a placement halo of 2 um.
+* A strip of 4 um beside each macro's pin edge is kept free in global
+  placement for the hold buffers of its inputs.
+* A row segment under 14 um after the halos gets no tap cell, so the tap step
+  drops it, which blocks it for placement. The shortest segment left is
+  15.98 um.
+* Taps stand every 25 um, so every site lies within 25 um of a tap in its own
+  row, under the kit's rule of 30 um.
 
 Pins
 ----
 
-Pins are placed only on the west and east edges, on M4 and M6, because sister
-lanes abut the north and south edges. The west edge carries the sample input,
-the AXI4-Lite port, the clocks, the resets, ``scan_en`` and ``scan_in``. The
-east edge carries the corrected output and ``scan_out``. The integration notes
-give the pin count of each edge. Signals route on M1 to M7.
+Pins are placed only on the west and east edges, alternating between M4 and
+M6, because sister lanes abut the north and south edges. The integration notes
+give each edge's pins and their order. Signals route on M2 to M7, since M1
+holds the cells' pins and rails, and the clock trees on M4 to M7.
 
 Power grid
 ----------
 
-The grid has M1 and M2 rails on the rows, straps on M5 and M6, and straps on M8
-and M9. The M5 straps also reach the macros' M4 supply pins. The M9 straps are
-the lane's supply pins. The strap pitch is set from the static IR-drop
-analysis, whose budget and macro power figures are in the integration notes.
+The grid is built by ``flow/fdeq_lane/pdn.tcl`` from the widths and pitches in
+``flow/fdeq_lane/setup.tcl``. The pitch of a strap layer is that of one VDD and
+VSS pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 16 16 26
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+     - Direction
+   * - M1, M2
+     - rails on the row edges
+     - 0.018 um
+     - two rows
+     - east to west
+   * - M5
+     - straps
+     - 0.12 um
+     - 2.7 um
+     - north to south
+   * - M6
+     - straps
+     - 0.16 um
+     - 2.7 um
+     - east to west
+   * - M7
+     - straps under the M9 straps, joining M6 to M8
+     - 0.288 um
+     - 8.0 um
+     - north to south
+   * - M8
+     - straps
+     - 1.6 um
+     - 5.4 um
+     - east to west
+   * - M9
+     - straps, the lane's supply pins
+     - 2.0 um
+     - 8.0 um
+     - north to south
+
+The M7 and M9 straps are centred on the core, with 38 M9 straps for each
+net. Over every macro
+and its halo, M5 straps of 0.12 um at a pitch of 2.0 um reach the macro's M4
+supply pins and join the M6 straps. The pitches come from the static IR drop at
+placement, with each M9 strap fed at its middle. The budget and the macro power
+figures are in the integration notes.
 
 
 Timing plan
@@ -671,9 +767,16 @@ The long axis places control and configuration registers far from their loads.
 Block tokens travel with the data, so the transforms need no phase counter
 across the die. High-fanout control registers are cloned from placed timing,
 not duplicated in the RTL, and the cloned netlist passes equivalence. The
-matrix values and the page select leave ``cfg_core`` in the west band and
-reach ``iq_matrix`` in the east band and ``coef_store`` in the middle band
-within one cycle.
+matrix values and ``page_next`` leave ``cfg_core`` in the west band and reach
+``iq_matrix`` in the east band and ``coef_store`` in the middle band within one
+cycle.
+
+The core reset leaves only 444 ps after its input delay, too little to reach
+about 8,000 registers along the lane. It is therefore registered twice, and the
+layout flow clones the second register from placed timing. ``rst_cfg_n`` has
+an input delay of 800 ps, which leaves a path into ``cfg_core`` only 89 ps
+before the next ``clk_core`` edge, so ``cfg_core`` reads the registered
+copy.
 
 Threshold voltage
 -----------------

@@ -240,7 +240,9 @@ module fdeq_lane #(
         .b_hi(b_hi)
     );
 
-    bin_weight u_bin_weight (
+    bin_weight #(
+        .N(N)
+    ) u_bin_weight (
         .clk(clk_core),
         .rst_n(unit_reset_n),
         .scan_en(scan_en),
