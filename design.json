@@ -70,7 +70,8 @@
       "+test=axi_order",
       "+test=saturation",
       "+test=framing",
-      "+test=matrix"
+      "+test=matrix",
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",

@@ -82,7 +82,7 @@ are named by their plusarg.
      - 25 cycles of output select with the unit's own output register.
      - Every testbench run that carries samples prints
        ``FIGURE latency_cycles``, which equals the schedule in the plan in
-       all eleven runs.
+       all twelve runs.
    * - DR-7
      - The core served a swap at ``clk_core`` edge 2k, which is also a
        ``clk_cfg`` edge. A one-cycle ``rst_core_n`` at edge 2k+1 cleared its
@@ -94,11 +94,11 @@ are named by their plusarg.
        AXI side takes the acknowledge at the next ``clk_cfg`` edge, so a
        request that meets a core reset ends in SLVERR without acting. The core
        ignores a request until it has seen it low.
-     - ``+test=reset_pulse`` pulses ``rst_core_n`` for one cycle 0 to 7
-       ``clk_core`` cycles after the acceptance of coefficient, MATRIX0 and
-       SWAP writes, at both phases of ``clk_cfg``, and checks that each write
-       acts once. All these pulses reach the core after it has acted, so every
-       trial ends OKAY and no run reaches the SLVERR path.
+     - ``+test=reset_pulse`` pulses ``rst_core_n`` for one cycle 0 to 10
+       ``clk_core`` cycles after a coefficient, MATRIX0 or SWAP write is
+       presented, at both phases of ``clk_cfg``. Pulses 0 to 2 cycles after
+       it end in SLVERR, and the bench checks that the write did not act.
+       Later pulses end in OKAY, and the write acted exactly once.
    * - DR-8
      - A 6.08 um bank between two macros, with 5 um channels and 2 um halos,
        left a 12.1 um row segment. Segments under 14 um get no taps, so hold

@@ -21,9 +21,13 @@ PARAMETER_BASE = 16
 MATRIX_BASE = 32
 COEF_BASE = 64
 
+# Passes of the counter run's loop, and how far past 0xFFFF each counter must get
+COUNTER_PASSES = 940
+COUNTER_MARGIN = 1.05
+
 # Memory depths of the testbench
 STREAM_DEPTH = 8192
-BLOCK_DEPTH = 1024
+BLOCK_DEPTH = 2048
 EXPECT_DEPTH = 16384
 CONFIG_DEPTH = 1024
 
@@ -54,24 +58,34 @@ hexadecimal text for ``$readmemh``, one value a line.
      - [39:36] marker (15 = pause), [35] core reset, [34] in_valid,
        [33] in_block_start, [31:0] in_i0, in_q0, in_i1, in_q1
    * - ``NAME.blocks.hex``
-     - one listed block under one configuration (block-major)
-     - [79:64] stream line of the block start, [63:0] saturation events of the
-       forward transform, weighting, inverse transform and matrix (16 bits each)
+     - one listed block under one configuration (block-major, in the order
+       played)
+     - [95:80] set of expected beats, [79:64] stream line of the block start,
+       [63:0] saturation events of the forward transform, weighting, inverse
+       transform and matrix (16 bits each)
    * - ``NAME.expect.hex``
-     - one output beat (24 a block, same order as the blocks file)
+     - one output beat (24 a block and configuration, in sets numbered from 0)
      - out_i0, out_q0, out_i1, out_q1, 10 bits each
    * - ``NAME.config.hex``
      - one 32-bit word
-     - words 0 to 9: stream lines, listed blocks, configurations, framing
+     - words 0 to 12: stream lines, listed blocks, configurations, framing
        errors, saturation events of bad blocks (four words), coefficient sets,
-       matrix sets; words 16 to 31: parameters of the run; words 32 to 47:
-       matrix sets (MATRIX0, MATRIX1); from word 64: coefficient sets of 128
-       words (COEF_A[k], COEF_B[k] register values)
+       matrix sets, first and end line of the loop, passes of the loop (0 for
+       none); words 16 to 31: parameters of the run; words 32 to 47: matrix
+       sets (MATRIX0, MATRIX1); from word 64: coefficient sets of 128 words
+       (COEF_A[k], COEF_B[k] register values)
 
 A configuration is one pair of active coefficient page and matrix set. A run
 that changes either while blocks flow lists each block under every
 configuration of the run, and the testbench accepts the one that the block
-matches within the timing rules of the specification.
+matches within the timing rules of the specification. Blocks with the same
+expected beats share one set. The framing errors and the events of bad blocks
+are the counter values, so they stop at 0xFFFF.
+
+A run with a loop plays the stream lines up to the loop's end line, then the
+lines from its first line again until it has played them the given number of
+times, and then the rest of the stream. The counter run uses it to drive every
+counter past 0xFFFF with a short file.
 """
 
 
@@ -126,6 +140,7 @@ class Case:
         self.epochs = []
         self.parameters = []
         self.quiet = False
+        self.loop = None
         self.samples = 0
         self.source = self.uniform(64)
 
@@ -143,14 +158,14 @@ class Case:
         for _ in range(count):
             self.lines.append(model.Line())
 
-    def block(self, frame=True, missing=(), extra=(), off_grid=None):
+    def block(self, frame=True, missing=(), extra=(), off_grid=()):
         """Append one block's 24 beats and, with frame, the 8 idle cycles after it."""
         start = len(self.lines)
         for beat in range(model.BEATS):
             first = self.next_sample()
             second = self.next_sample()
             valid = beat not in missing
-            self.lines.append(model.Line(valid=valid, start=beat == 0 or beat == off_grid,
+            self.lines.append(model.Line(valid=valid, start=beat == 0 or beat in off_grid,
                                          first=first, second=second))
         if frame:
             for offset in range(model.BEATS, model.FRAME):
@@ -161,8 +176,29 @@ class Case:
                     self.lines.append(model.Line())
         return start
 
+    def bad_block(self):
+        """Append a block that breaks the rules in 31 of its 32 cycles, with a start on every beat."""
+        start = self.block(frame=False, off_grid=range(1, model.BEATS))
+        for _ in range(model.BEATS, model.FRAME):
+            self.lines.append(model.Line(valid=True))
+        return start
+
     def blocks(self, count):
         return [self.block() for _ in range(count)]
+
+    def repeat(self, start, passes):
+        """Play the lines from start to the current end this many times in all."""
+        assert start % 2 == 0 and (len(self.lines) - start) % 2 == 0, f"{self.name}: loop on odd lines"
+        assert all(line.marker == 0 for line in self.lines[start:]), f"{self.name}: marker inside the loop"
+        self.loop = (start, len(self.lines), passes)
+
+    def played(self):
+        """Return the lines as played, with the stream line of each."""
+        if self.loop is None:
+            return self.lines, list(range(len(self.lines)))
+        start, end, passes = self.loop
+        order = list(range(start)) + list(range(start, end)) * passes + list(range(end, len(self.lines)))
+        return [self.lines[index] for index in order], order
 
     def stray(self):
         self.lines.append(model.Line(valid=True, first=self.next_sample(), second=self.next_sample()))
@@ -208,52 +244,70 @@ def counts_word(counts):
     return word
 
 
-def check_stream(case):
+def check_stream(name, lines):
     """Check the stream conventions that the testbench relies on."""
     last_start = None
-    for index, line in enumerate(case.lines):
+    for index, line in enumerate(lines):
         if line.reset:
             last_start = None
         elif line.valid and line.start and (last_start is None or index - last_start >= model.FRAME):
             last_start = index
         if line.marker == PAUSE:
-            assert index % 2 == 1, f"{case.name}: pause on even line {index}"
+            assert index % 2 == 1, f"{name}: pause on even line {index}"
             assert last_start is None or index - last_start >= model.FRAME, \
-                f"{case.name}: pause at line {index} inside a block"
-        if index and case.lines[index - 1].reset and not line.reset:
-            assert index % 2 == 0, f"{case.name}: core reset released on odd line {index}"
+                f"{name}: pause at line {index} inside a block"
+        if index and lines[index - 1].reset and not line.reset:
+            assert index % 2 == 0, f"{name}: core reset released on odd line {index}"
 
 
 def build(case):
     """Run the model over a case and return the four files' lines."""
-    check_stream(case)
-    framing = model.frame_stream(case.lines)
+    played, stream_line = case.played()
+    check_stream(case.name, played)
+    framing = model.frame_stream(played)
     listed = [block for block in framing.blocks if not block.bad]
     bad_counts = (0, 0, 0, 0)
     if any(block.bad for block in framing.blocks):
         assert len(case.epochs) == 1, f"{case.name}: bad blocks need a single configuration"
 
+    # Repeated blocks share one set of expected beats
     block_lines = []
     expect_lines = []
+    expect_sets = {}
+    results = {}
     totals = [(0, 0, 0, 0) for _ in case.epochs]
     kinds = {}
     for block in framing.blocks:
+        block_results = []
         for number, (page, matrix) in enumerate(case.epochs):
-            result = model.process_block(block.samples, page, matrix, block.bad)
+            key = (tuple(block.samples), number, block.bad)
+            if key not in results:
+                results[key] = model.process_block(block.samples, page, matrix, block.bad)
+            result = results[key]
             counts = result.events.counts()
             assert not (case.quiet and any(counts)), f"{case.name}: saturation in a quiet case"
             for kind, value in result.events.kinds.items():
                 kinds[kind] = kinds.get(kind, 0) + value
-            if block.bad:
-                bad_counts = model.add_counts(bad_counts, counts)
-                continue
+            block_results.append(result)
+        if block.bad:
+            for result in block_results:
+                bad_counts = model.add_counts(bad_counts, result.events.counts())
+            continue
+        beats = tuple(tuple(result.beats) for result in block_results)
+        if beats not in expect_sets:
+            expect_sets[beats] = len(expect_sets)
+            for result in block_results:
+                expect_lines.extend(f"{beat_word(beat):010x}" for beat in result.beats)
+        for number, result in enumerate(block_results):
+            counts = result.events.counts()
             totals[number] = model.add_counts(totals[number], counts)
-            block_lines.append(f"{(block.start << 64) | counts_word(counts):020x}")
-            expect_lines.extend(f"{beat_word(beat):010x}" for beat in result.beats)
+            word = (expect_sets[beats] << 80) | (stream_line[block.start] << 64) | counts_word(counts)
+            block_lines.append(f"{word:024x}")
 
     config = [0] * COEF_BASE
+    loop = case.loop or (0, 0, 0)
     header = [len(case.lines), len(listed), len(case.epochs), min(framing.errors, model.COUNTER_MAX),
-              *bad_counts, len(case.coef_sets), len(case.matrices)]
+              *bad_counts, len(case.coef_sets), len(case.matrices), *loop]
     config[:len(header)] = header
     assert len(case.parameters) <= MATRIX_BASE - PARAMETER_BASE
     config[PARAMETER_BASE:PARAMETER_BASE + len(case.parameters)] = case.parameters
@@ -268,7 +322,7 @@ def build(case):
     assert len(case.lines) <= STREAM_DEPTH and len(block_lines) <= BLOCK_DEPTH
     assert len(expect_lines) <= EXPECT_DEPTH and len(config) <= CONFIG_DEPTH
 
-    summary = (f"{case.name}: {len(case.lines)} lines, {len(listed)} blocks, "
+    summary = (f"{case.name}: {len(played)} lines played, {len(listed)} blocks, "
                f"{len(framing.blocks) - len(listed)} bad, {len(case.epochs)} configurations, "
                f"{framing.errors} framing errors, events {totals[0]}")
     files = {
@@ -435,7 +489,7 @@ def reset_pulse():
     committed = skew_page(case.random, 1.0, 0.8, 0.2)
     shadow = skew_page(case.random, -2.0, 0.8, 0.2)
     source = skew_page(case.random, 0.5, 2.0, 0.2)
-    bins = (0, 5, model.QUARTER, 21, model.HALF, 40, 3 * model.QUARTER, 63)
+    bins = (0, 5, 11, model.QUARTER, 21, 27, model.HALF, 40, 3 * model.QUARTER, 57, 63)
     case.parameters = list(bins)
     case.coef_sets = [committed, shadow, source]
     case.matrices = [(1000, 20, -20, 1000), (1030, -40, 10, 980)]
@@ -541,7 +595,7 @@ def framing():
 
     # Break one rule in each of three blocks
     case.block(missing=(5,))
-    case.block(off_grid=12)
+    case.block(off_grid=(12,))
     case.block(extra=(26,))
     case.block()
 
@@ -599,8 +653,77 @@ def matrix():
     return case
 
 
+def counters():
+    case = Case("counters", 112)
+    extremes = (-4096, 4095)
+    page = [((case.random.choice(extremes), case.random.choice(extremes)),
+             (case.random.choice(extremes), case.random.choice(extremes))) for _ in range(model.N)]
+    other = skew_page(case.random, 0.0, 1.0, 0.1)
+    case.coef_sets = [page, other]
+    case.matrices = [(4095, 4095, 4095, -4096)]
+    case.epochs = [(page, case.matrices[0])]
+
+    # A corner turned by -90 degrees every 16 samples clamps about 20 forward transform results a block, random data about 4
+    def staircase(index):
+        re, im = 127, 127
+        for _ in range((index // 16) % 4):
+            re, im = im, -re
+        return re, im
+
+    # Random corners clamp many weighting results
+    def corners(index):
+        return case.random.choice((-127, 127)), case.random.choice((-127, 127))
+
+    # Repeat four staircase blocks and one of corners, all bad but the second
+    case.idle(8)
+    start = len(case.lines)
+    case.source = staircase
+    case.bad_block()
+    case.block()
+    case.bad_block()
+    case.bad_block()
+    case.source = corners
+    case.bad_block()
+    case.repeat(start, COUNTER_PASSES)
+
+    # Check the counters at their top while errors and events go on
+    check_line = len(case.lines)
+    case.source = staircase
+    for _ in range(3):
+        case.bad_block()
+    case.mark(check_line, 1)
+
+    # Let the last bad block's events reach the counters before the clear, since it has no output to wait for
+    case.idle(8 * model.FRAME)
+    case.pause()
+
+    # Count again after the clear
+    case.blocks(3)
+    case.source = corners
+    case.blocks(1)
+    case.idle(8)
+
+    # Take only the events of blocks that have surely left the lane before the check
+    played, _ = case.played()
+    check_index = len(played) - (len(case.lines) - check_line)
+    framing_result = model.frame_stream(played)
+    sure = [framing_result.errors_after[check_index - 1], 0, 0, 0, 0]
+    counts = {}
+    for block in framing_result.blocks:
+        key = (tuple(block.samples), block.bad)
+        if key not in counts:
+            counts[key] = model.process_block(block.samples, page, case.matrices[0], block.bad).events.counts()
+        if block.start < check_index - 8 * model.FRAME:
+            for unit, value in enumerate(counts[key]):
+                sure[1 + unit] += value
+    assert min(sure) >= COUNTER_MARGIN * model.COUNTER_MAX, f"counters: short of the top at the check, {sure}"
+    case.parameters = [model.COUNTER_MAX] * 5
+    print(f"counters: before the check {sure}")
+    return case
+
+
 CASE_BUILDERS = (workload, pairing, load_reset, swap, core_reset, reset_pulse,
-                 cfg_reset, axi_order, saturation, framing, matrix)
+                 cfg_reset, axi_order, saturation, framing, matrix, counters)
 
 
 def write_cases(folder):

@@ -5,7 +5,7 @@
 module fdeq_lane_tb;
 
   localparam int STREAM_DEPTH = 8192;
-  localparam int BLOCK_DEPTH = 1024;
+  localparam int BLOCK_DEPTH = 2048;
   localparam int EXPECT_DEPTH = 16384;
   localparam int CONFIG_DEPTH = 1024;
   localparam int BEATS = 24;
@@ -15,6 +15,7 @@ module fdeq_lane_tb;
   localparam int AXI_TIMEOUT = 1000;
   localparam int PRINT_LIMIT = 30;
   localparam int NEVER = 1 << 30;
+  localparam int RESET_TRIALS = 11;
 
   // Case file layout
   localparam int PAUSE = 15;
@@ -119,12 +120,16 @@ module fdeq_lane_tb;
   // Case files
   string test_name;
   logic [39:0] stream [0:STREAM_DEPTH-1];
-  logic [79:0] block_table [0:BLOCK_DEPTH-1];
+  logic [95:0] block_table [0:BLOCK_DEPTH-1];
   logic [39:0] expect_beats [0:EXPECT_DEPTH-1];
   logic [31:0] config_words [0:CONFIG_DEPTH-1];
   int stream_lines;
   int block_count;
   int epoch_count;
+  int loop_start;
+  int loop_end;
+  int loop_passes;
+  int watchdog_cycles = WATCHDOG_CYCLES;
 
   // Run state
   int cycle = 0;
@@ -132,13 +137,13 @@ module fdeq_lane_tb;
   bit checking = 1'b0;
   bit core_reset_edge = 1'b0;
   bit [1:0] core_reset_delay = 2'b00;
-  bit core_reset_at_cfg_edge = 1'b0;
+  bit core_in_reset_at_cfg_edge = 1'b0;
   bit cfg_reset_at_cfg_edge = 1'b1;
   int last_core_reset_cycle = -NEVER;
   int slverr_count = 0;
 
   // Stream player state
-  int played_cycle [0:STREAM_DEPTH-1];
+  int block_cycle [0:BLOCK_DEPTH-1];
   int blocks_played = 0;
   bit marker_seen [0:PAUSE];
   bit stream_paused = 1'b0;
@@ -179,7 +184,6 @@ module fdeq_lane_tb;
   logic [1:0] write_response;
   int write_accept_cycle;
   int write_response_cycle;
-  int write_accepts = 0;
 
   // Generate clk_core and clk_cfg with rising edges aligned
   initial begin
@@ -202,15 +206,16 @@ module fdeq_lane_tb;
     if (!rst_core_n) begin
       last_core_reset_cycle <= cycle + 3;
     end
-    if (cycle > WATCHDOG_CYCLES) begin
+    if (cycle > watchdog_cycles) begin
       $display("ERROR: watchdog expired after %0d cycles", cycle);
       $display("BENCH FAIL");
       $finish;
     end
   end
 
+  // Note whether the core, two cycles behind rst_core_n, is in reset at each clk_cfg edge
   always @(posedge clk_cfg) begin
-    core_reset_at_cfg_edge <= !rst_core_n;
+    core_in_reset_at_cfg_edge <= core_reset_delay[1];
     cfg_reset_at_cfg_edge <= !rst_cfg_n;
   end
 
@@ -235,7 +240,8 @@ module fdeq_lane_tb;
   endfunction
 
   function automatic logic [39:0] expected_beat(input int block, input int epoch, input int beat);
-    return expect_beats[(block * epoch_count + epoch) * BEATS + beat];
+    int beat_set = int'(block_table[block * epoch_count][95:80]);
+    return expect_beats[(beat_set * epoch_count + epoch) * BEATS + beat];
   endfunction
 
   function automatic logic [31:0] parameter_word(input int index);
@@ -286,7 +292,7 @@ module fdeq_lane_tb;
   function automatic bit must_advance(input int block);
     int epoch = current_epoch + 1;
     return epoch < epoch_count && change_response[epoch] != NEVER
-        && (played_cycle[start_line(block)] > change_response[epoch]
+        && (block_cycle[block] > change_response[epoch]
             || output_start >= change_response[epoch] + SETTLE_CYCLES);
   endfunction
 
@@ -327,7 +333,7 @@ module fdeq_lane_tb;
       blocks_dropped++;
     end
     collecting = 1'b0;
-    while (next_block < blocks_played && played_cycle[start_line(next_block)] < cycle - 1) begin
+    while (next_block < blocks_played && block_cycle[next_block] < cycle - 1) begin
       next_block++;
       blocks_dropped++;
     end
@@ -342,7 +348,7 @@ module fdeq_lane_tb;
       beat_count = 0;
       return;
     end
-    measured = cycle - played_cycle[start_line(next_block)];
+    measured = cycle - block_cycle[next_block];
     if (latency < 0) begin
       latency = measured;
     end else if (measured != latency) begin
@@ -436,9 +442,8 @@ module fdeq_lane_tb;
         if (s_axi_arready === 1'b1 && s_axi_rvalid === 1'b1) begin
           report_error("arready while a read response is pending");
         end
-        if (s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wstrb == 4'hF && needs_core(s_axi_awaddr)
-            && core_reset_at_cfg_edge) begin
-          report_error($sformatf("write to %h accepted while the core is in reset", s_axi_awaddr));
+        if (s_axi_awvalid && s_axi_awready === 1'b1 && needs_core(s_axi_awaddr) && core_in_reset_at_cfg_edge) begin
+          report_error($sformatf("write to %h made ready at a clk_cfg edge at which the core was in reset", s_axi_awaddr));
         end
         if (cfg_reset_at_cfg_edge && !rst_cfg_n && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== '0) begin
           report_error("AXI ready or valid high during the clk_cfg reset");
@@ -480,7 +485,6 @@ module fdeq_lane_tb;
       to_sample_point();
     end
     write_accept_cycle = cycle + 1;
-    write_accepts++;
     if (write_epoch > 0 && change_accept[write_epoch] == NEVER) begin
       change_accept[write_epoch] = write_accept_cycle;
     end
@@ -651,15 +655,17 @@ module fdeq_lane_tb;
   // Play the stream, one line a cycle, with even lines at clk_cfg rising edges
   task automatic play_stream();
     logic [39:0] line;
+    int index = 0;
+    int passes = 1;
     to_drive_point();
-    for (int index = 0; index < stream_lines; index++) begin
+    while (index < stream_lines) begin
       line = stream[index];
       rst_core_n = !line[35];
       in_valid = line[34];
       in_block_start = line[33];
       {in_i0, in_q0, in_i1, in_q1} = line[31:0];
-      played_cycle[index] = cycle;
-      while (blocks_played < block_count && start_line(blocks_played) == index) begin
+      if (blocks_played < block_count && start_line(blocks_played) == index) begin
+        block_cycle[blocks_played] = cycle;
         blocks_played++;
       end
       if (line[39:36] == PAUSE) begin
@@ -671,6 +677,13 @@ module fdeq_lane_tb;
       end else begin
         marker_seen[line[39:36]] = 1'b1;
         @(negedge clk_core);
+      end
+
+      // Go back to the loop's first line until its passes are played
+      index++;
+      if (index == loop_end && passes < loop_passes) begin
+        index = loop_start;
+        passes++;
       end
     end
     {rst_core_n, in_valid, in_block_start, in_i0, in_q0, in_i1, in_q1} = {1'b1, 34'd0};
@@ -877,13 +890,12 @@ module fdeq_lane_tb;
     clear_core_reset_flag();
   endtask
 
-  // Pulse rst_core_n for one clk_core cycle some cycles after a write is accepted
+  // Pulse rst_core_n for one clk_core cycle some cycles after a write is presented, before or after its acceptance
   task automatic reset_trial(input logic [11:0] address, input logic [31:0] data, input int delay);
-    int accepts = write_accepts;
+    int presented = cycle;
     fork
       axi_write(address, data, 0, 4'hF);
       begin
-        wait (write_accepts != accepts);
         repeat (delay) @(negedge clk_core);
         rst_core_n = 1'b0;
         @(negedge clk_core);
@@ -891,8 +903,9 @@ module fdeq_lane_tb;
       end
     join
     to_drive_point();
-    $display("write to %h with a one-cycle core reset %0d cycles after its acceptance: %s",
-             address, delay, write_response == OKAY ? "OKAY" : write_response == SLVERR ? "SLVERR" : "other");
+    $display("write to %h accepted %0d cycles after it was presented, one-cycle core reset after %0d: %s",
+             address, write_accept_cycle - presented, delay,
+             write_response == OKAY ? "OKAY" : write_response == SLVERR ? "SLVERR" : "other");
     if (write_response != OKAY && write_response != SLVERR) begin
       report_error($sformatf("write to %h with a core reset %0d cycles after it: response %0d",
                              address, delay, write_response));
@@ -914,7 +927,7 @@ module fdeq_lane_tb;
     clear_core_reset_flag();
 
     // Coefficient writes into shadow page 0, repeated after SLVERR
-    for (int delay = 0; delay < 8; delay++) begin
+    for (int delay = 0; delay < RESET_TRIALS; delay++) begin
       reset_trial(COEF + 12'(8 * parameter_word(delay)), coef_word(2, 2 * parameter_word(delay)), delay);
       if (write_response == SLVERR) begin
         coef_bin_write(2, parameter_word(delay));
@@ -922,18 +935,15 @@ module fdeq_lane_tb;
       clear_core_reset_flag();
     end
 
-    // Matrix writes; after SLVERR a different value must stay
+    // Matrix writes; a write that ends in SLVERR has not acted, and a different value must then stay
     previous = matrix_word(0, 0);
-    for (int delay = 0; delay < 8; delay++) begin
+    for (int delay = 0; delay < RESET_TRIALS; delay++) begin
       value = {3'd0, 13'(1024 - 3 * delay), 3'd0, 13'(100 * delay + 7)};
       reset_trial(MATRIX0, value, delay);
       if (write_response == OKAY) begin
         read_expect(MATRIX0, value, MATRIX_MASK);
       end else begin
-        axi_read(MATRIX0);
-        if (read_data !== value && read_data !== previous) begin
-          report_error($sformatf("MATRIX0 %h after a write ended in SLVERR", read_data));
-        end
+        read_expect(MATRIX0, previous, MATRIX_MASK);
         value = value ^ 32'h0001_0001;
         write_register(MATRIX0, value, 0);
       end
@@ -943,14 +953,15 @@ module fdeq_lane_tb;
       clear_core_reset_flag();
     end
 
-    // Page swaps; after SLVERR a swap back must stay
-    for (int delay = 0; delay < 8; delay++) begin
+    // Page swaps; a swap that ends in SLVERR has not acted, and a swap back must then stay
+    for (int delay = 0; delay < RESET_TRIALS; delay++) begin
       axi_read(STATUS);
       page = read_data & 32'h1;
       reset_trial(SWAP, page ^ 32'h1, delay);
       if (write_response == OKAY) begin
         page = page ^ 32'h1;
       end else begin
+        read_expect(STATUS, page | (page << 2), 32'h7);
         write_register(SWAP, page, 0);
       end
       repeat (16) to_drive_point();
@@ -1120,6 +1131,25 @@ module fdeq_lane_tb;
     resume_stream();
   endtask
 
+  task automatic run_counters();
+    fork
+      play_stream();
+    join_none
+
+    // Check that every counter holds 0xFFFF while errors and events go on
+    wait_marker(1);
+    for (int unit = 0; unit < 5; unit++) begin
+      read_expect(FRAME_ERRORS + 12'(4 * unit), parameter_word(unit), '1);
+    end
+
+    // Compare the counters at the top, clear them there and count the last blocks from zero
+    wait_pause();
+    drain();
+    check_counters();
+    clear_counters(config_words[3]);
+    resume_stream();
+  endtask
+
   // Load the case and start the run
   initial begin
     for (int epoch = 0; epoch < 16; epoch++) begin
@@ -1144,13 +1174,17 @@ module fdeq_lane_tb;
     stream_lines = int'(config_words[0]);
     block_count = int'(config_words[1]);
     epoch_count = int'(config_words[2]);
+    loop_start = int'(config_words[10]);
+    loop_end = int'(config_words[11]);
+    loop_passes = int'(config_words[12]);
+    watchdog_cycles = WATCHDOG_CYCLES + loop_passes * (loop_end - loop_start);
     if (config_words[0] === 'x || stream_lines == 0 || epoch_count == 0) begin
       $display("ERROR: case files of %s missing or empty", test_name);
       $display("BENCH FAIL");
       $finish;
     end
-    $display("run %s: %0d stream lines, %0d blocks, %0d configurations, clk_core period %0.5f ns",
-             test_name, stream_lines, block_count, epoch_count, period_ns);
+    $display("run %s: %0d stream lines, loop of %0d passes, %0d blocks, %0d configurations, clk_core period %0.5f ns",
+             test_name, stream_lines, loop_passes, block_count, epoch_count, period_ns);
     setup_lane();
     case (test_name)
       "workload": run_workload();
@@ -1164,6 +1198,7 @@ module fdeq_lane_tb;
       "saturation": run_saturation();
       "framing": run_framing();
       "matrix": run_matrix();
+      "counters": run_counters();
       default: begin
         $display("ERROR: unknown run %s", test_name);
         $display("BENCH FAIL");
