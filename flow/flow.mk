@@ -30,13 +30,26 @@ floorplan: $(BUILD)/1_floorplan.odb
 global: $(BUILD)/2_1_global.odb
 place: $(BUILD)/2_place.odb
 
-$(BUILD)/1_floorplan.odb: $(NETLIST) $(LAYOUT_COMMON) $(LAYOUT_FLOORPLAN)
+# Redo a stage when the content of its inputs changes, not their dates: each
+# stage's stamp covers its scripts and the stamp of the stage before it
+STAMPS := $(BUILD)/stamps
+
+$(STAMPS)/1_floorplan.stamp: $(NETLIST_STAMP) FORCE
+	@scripts/stamp.sh $@ $(NETLIST_STAMP) $(LAYOUT_COMMON) $(LAYOUT_FLOORPLAN)
+
+$(STAMPS)/2_1_global.stamp: $(STAMPS)/1_floorplan.stamp FORCE
+	@scripts/stamp.sh $@ $< $(LAYOUT_SDC) $(LAYOUT_GLOBAL)
+
+$(STAMPS)/2_place.stamp: $(STAMPS)/2_1_global.stamp FORCE
+	@scripts/stamp.sh $@ $< $(LAYOUT_PLACE)
+
+$(BUILD)/1_floorplan.odb: $(STAMPS)/1_floorplan.stamp
 	$(call layout_step,1_floorplan,$(LAYOUT_ENV) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/floorplan.tcl)
 
-$(BUILD)/2_1_global.odb: $(BUILD)/1_floorplan.odb $(LAYOUT_SDC) $(LAYOUT_GLOBAL)
+$(BUILD)/2_1_global.odb: $(STAMPS)/2_1_global.stamp $(BUILD)/1_floorplan.odb
 	$(call layout_step,2_1_global,$(LAYOUT_ENV) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/global_place.tcl)
 
-$(BUILD)/2_place.odb: $(BUILD)/2_1_global.odb $(LAYOUT_PLACE)
+$(BUILD)/2_place.odb: $(STAMPS)/2_place.stamp $(BUILD)/2_1_global.odb
 	$(call layout_step,2_place,$(LAYOUT_ENV) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/place.tcl)
 
 # CI stops after global placement and checks constraints, macros and supplies
@@ -57,5 +70,120 @@ export LAYOUT_PLACED_DEF = $(PLACED_DEF)
 
 layout-picture: $(BUILD)/2_place.png
 
-$(BUILD)/%.png: $(BUILD)/%.odb $(LAYOUT_FLOW)/picture.tcl
+$(BUILD)/%.png: $(BUILD)/%.odb
 	$(call layout_step,$*_picture,QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash $(LAYOUT_FLOW)/picture.tcl)
+
+# Clock tree, routing, ECO and final stages
+
+# The clock tree reads the last placement step; a step after placement names itself here
+PRE_CTS_STAGE ?= 2_place
+BACKEND_ENV = $(LAYOUT_ENV) PRE_CTS_STAGE=$(PRE_CTS_STAGE)
+BACKEND_LIBRARY := $(LAYOUT_FLOW)/lib/kit.tcl $(LAYOUT_FLOW)/lib/stage.tcl $(LAYOUT_FLOW)/lib/corners.tcl \
+  $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/setup.tcl
+LAYOUT_CTS := $(LAYOUT_FLOW)/stages/cts.tcl $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/cts.tcl $(LAYOUT_FLOW)/lib/clock_tree.tcl \
+  $(LAYOUT_FLOW)/lib/ports.tcl
+LAYOUT_ROUTE := $(LAYOUT_FLOW)/stages/route.tcl $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/route.tcl $(LAYOUT_FLOW)/lib/clock_tree.tcl
+LAYOUT_ECO := $(LAYOUT_FLOW)/stages/eco.tcl $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/eco.tcl
+LAYOUT_FINAL := $(LAYOUT_FLOW)/stages/final.tcl $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/final.tcl \
+  $(LAYOUT_FLOW)/lib/clock_tree.tcl
+
+.PHONY: cts route eco final handoff
+
+cts: $(BUILD)/3_cts.odb
+route: $(BUILD)/4_route.odb
+eco: $(BUILD)/5_eco.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD)/6_final_small.png
+
+$(STAMPS)/3_cts.stamp: $(STAMPS)/$(PRE_CTS_STAGE).stamp FORCE
+	@scripts/stamp.sh $@ $< $(LAYOUT_SDC) $(BACKEND_LIBRARY) $(LAYOUT_CTS) --value "PRE_CTS_STAGE=$(PRE_CTS_STAGE)"
+
+$(STAMPS)/4_route.stamp: $(STAMPS)/3_cts.stamp FORCE
+	@scripts/stamp.sh $@ $< $(LAYOUT_ROUTE)
+
+$(STAMPS)/5_eco.stamp: $(STAMPS)/4_route.stamp FORCE
+	@scripts/stamp.sh $@ $< $(LAYOUT_ECO)
+
+$(STAMPS)/6_final.stamp: $(STAMPS)/5_eco.stamp FORCE
+	@scripts/stamp.sh $@ $< $(LAYOUT_FINAL) $(LAYOUT_FLOW)/stages/gds.py $(LAYOUT_FLOW)/picture.tcl
+
+$(BUILD)/3_cts.odb: $(STAMPS)/3_cts.stamp $(BUILD)/$(PRE_CTS_STAGE).odb
+	$(call layout_step,3_cts,$(BACKEND_ENV) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/cts.tcl)
+
+$(BUILD)/4_route.odb: $(STAMPS)/4_route.stamp $(BUILD)/3_cts.odb
+	$(call layout_step,4_route,$(BACKEND_ENV) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/route.tcl)
+
+$(BUILD)/5_eco.odb: $(STAMPS)/5_eco.stamp $(BUILD)/4_route.odb
+	$(call layout_step,5_eco,$(BACKEND_ENV) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/eco.tcl)
+
+$(BUILD)/6_final.odb: $(STAMPS)/6_final.stamp $(BUILD)/5_eco.odb
+	$(call layout_step,6_final,$(BACKEND_ENV) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/final.tcl)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+	@test -f $@
+
+# Merge the kit's cell layouts into the routed design; the register files have
+# no layout and stay empty cells of their own name
+KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_TECHNOLOGY := $(KIT_PLATFORM)/KLayout/asap7.lyt
+KIT_LEFS := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(KIT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_PLATFORM)/lef/fakeregfile_32x46.lef \
+  $(KIT_PLATFORM)/lef/fakeregfile_64x64.lef
+KIT_CELL_GDS := $(KIT_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_EMPTY_CELLS := fakeregfile_.*
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def
+	$(call layout_step,6_final_gds,klayout -zz -r $(LAYOUT_FLOW)/stages/gds.py -rd def_file=$(BUILD)/6_final.def \
+	  -rd gds_file=$@ -rd top=$(LAYOUT_DESIGN) -rd technology=$(KIT_TECHNOLOGY) -rd "lef_files=$(KIT_LEFS)" \
+	  -rd "cell_gds_files=$(KIT_CELL_GDS)" -rd "allow_empty=$(GDS_EMPTY_CELLS)")
+
+# Draw a small picture of the final layout for the README
+$(BUILD)/6_final_small.png: $(BUILD)/6_final.odb
+	$(call layout_step,6_final_small_picture,QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(BUILD)/6_final.def \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=800 $(OPENROAD) -exit -no_splash $(LAYOUT_FLOW)/picture.tcl)
+
+# Hand-off views: each Liberty model comes from a session with its corner
+# alone, and from the SDC without set_driving_cell, which names the slow library
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SDC := $(BUILD)/views.sdc
+LAYOUT_VIEWS := $(LAYOUT_FLOW)/stages/views.tcl
+
+handoff: $(HANDOFF)/$(LAYOUT_DESIGN).gds $(HANDOFF)/$(LAYOUT_DESIGN).lef $(HANDOFF)/$(LAYOUT_DESIGN)_ss.lib \
+  $(HANDOFF)/$(LAYOUT_DESIGN)_ff.lib $(HANDOFF)/$(LAYOUT_DESIGN).spef $(HANDOFF)/$(LAYOUT_DESIGN).v \
+  $(HANDOFF)/$(LAYOUT_DESIGN).func.sdc $(HANDOFF)/$(LAYOUT_DESIGN).shift.sdc
+	@ls -l $(HANDOFF)
+
+$(HANDOFF)/$(LAYOUT_DESIGN).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(LAYOUT_DESIGN).spef: $(BUILD)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(LAYOUT_DESIGN).v: $(BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(LAYOUT_DESIGN).%.sdc: constraints/$(LAYOUT_DESIGN).%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_SDC): $(LAYOUT_SDC)
+	grep -v set_driving_cell $< > $@
+
+$(STAMPS)/views.stamp: $(STAMPS)/6_final.stamp FORCE
+	@scripts/stamp.sh $@ $< $(LAYOUT_VIEWS) $(LAYOUT_SDC)
+
+$(HANDOFF)/$(LAYOUT_DESIGN).lef: $(STAMPS)/views.stamp $(BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	$(call layout_step,views_lef,$(LAYOUT_ENV) VIEW=lef VIEW_FILE=$@ $(LAYOUT_RUN) $(LAYOUT_VIEWS))
+
+$(HANDOFF)/$(LAYOUT_DESIGN)_ss.lib: $(STAMPS)/views.stamp $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(HANDOFF_SDC)
+	@mkdir -p $(@D)
+	$(call layout_step,views_ss,$(LAYOUT_ENV) SDC=$(HANDOFF_SDC) VIEW=liberty VIEW_CORNER=slow VIEW_FILE=$@ \
+	  $(LAYOUT_RUN) $(LAYOUT_VIEWS))
+
+$(HANDOFF)/$(LAYOUT_DESIGN)_ff.lib: $(STAMPS)/views.stamp $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(HANDOFF_SDC)
+	@mkdir -p $(@D)
+	$(call layout_step,views_ff,$(LAYOUT_ENV) SDC=$(HANDOFF_SDC) VIEW=liberty VIEW_CORNER=fast VIEW_FILE=$@ \
+	  $(LAYOUT_RUN) $(LAYOUT_VIEWS))

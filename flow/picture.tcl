@@ -16,11 +16,15 @@ foreach control $hidden {
   lappend options -display_option [list $control false]
 }
 
-# Draw it about 1,600 pixels wide
+# Draw it 1,600 pixels wide, or as wide as PICTURE_WIDTH asks
+set width_pixels 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width_pixels $::env(PICTURE_WIDTH)
+}
 set die [[ord::get_db_block] getDieArea]
 set width_um [expr {double([$die dx]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 file delete $::env(PICTURE_PNG)
-save_image -resolution [expr {$width_um / 1600.0}] {*}$options $::env(PICTURE_PNG)
+save_image -resolution [expr {$width_um / $width_pixels}] {*}$options $::env(PICTURE_PNG)
 if {![file exists $::env(PICTURE_PNG)]} {
   puts "picture: no picture was written"
   exit 1

@@ -106,6 +106,7 @@ verdict utilization [expr {abs($utilization - $target_utilization_pct) <= $utili
     $utilization $target_utilization_pct $utilization_tolerance_pct $core_area]
 
 # Macros upright, flush with a core edge, pins toward the centre line
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 set center_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
 set macro_faults {}
 set coefficient_edges {}
@@ -135,9 +136,10 @@ foreach inst [$block getInsts] {
   if {($macro_x < $center_x) != ($pin_x > $macro_x)} {
     lappend macro_faults "$name has its pins away from the centre line"
   }
-  if {[$box yMax] == [$core yMax]} {
+  # Allow one M4 track between a macro and its edge, since its pins must sit on the tracks
+  if {abs([$box yMax] - [$core yMax]) < $m4_pitch} {
     set edge north
-  } elseif {[$box yMin] == [$core yMin]} {
+  } elseif {abs([$box yMin] - [$core yMin]) < $m4_pitch} {
     set edge south
   } else {
     set edge none

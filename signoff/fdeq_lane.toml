@@ -34,6 +34,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan_in is unread and scan_out tied low in the RTL; layout swaps in the scan flip-flops and stitches the chains"
 
+# Writes ignore the reserved bits 15:13 and 31:29 of every writable register
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the register map keeps its fields in bits 12:0 and 28:16; bits 15:13 and 31:29 are reserved and no write uses them"
+
 # Feed each M9 strap once, at its middle, where the top's grid joins it
 [power]
 sources.VDD = [

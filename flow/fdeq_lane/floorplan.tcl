@@ -72,6 +72,9 @@ foreach key [array names pin_edge] {
   set pin_edge($key) [expr {$core_left + round(($pin_edge($key) - $core_left) / $site_width) * $site_width}]
 }
 
+# Read the M4 track pitch, which holds the macros' pins
+set m4_pitch [microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+
 # Place each macro in its slot
 set placed {}
 foreach slot $macro_slots {
@@ -95,10 +98,11 @@ foreach slot $macro_slots {
     set x [expr {$pin_edge($side,$column)}]
     set orientation R0
   }
+  # Keep the macro's M4 pins on the M4 tracks, which the router needs, as near the edge as they allow
   if {$edge eq "north"} {
-    set y [expr {$core_top - $height}]
+    set y [expr {floor(($core_top - $height) / $m4_pitch + 1e-9) * $m4_pitch}]
   } else {
-    set y $core_bottom
+    set y [expr {ceil($core_bottom / $m4_pitch - 1e-9) * $m4_pitch}]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM

@@ -14,7 +14,7 @@ set top_straps [expr {int($core_width / ($m9_strap_pitch / 2.0)) + 1}]
 set top_straps [expr {$top_straps - $top_straps % 2}]
 set top_offset [expr {($core_width - ($top_straps - 1) * $m9_strap_pitch / 2.0) / 2.0}]
 set top_spacing [expr {$m9_strap_pitch / 2.0 - $m9_strap_width}]
-set m7_spacing [expr {$m9_strap_pitch / 2.0 - $m7_strap_width}]
+set m7_spacing [expr {$m7_strap_pitch / 2.0 - $m7_strap_width}]
 
 # Build the core grid with its pins on M9; M7 and M8 are both needed to join
 # M6 to M9, so thin M7 straps run under the M9 straps
@@ -23,7 +23,7 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 4.0}]
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset [expr {$m6_strap_pitch / 4.0}]
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m9_strap_pitch -spacing $m7_spacing -offset $top_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -spacing $m7_spacing -offset $top_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4.0 - $m8_strap_width / 2.0}]
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -spacing $top_spacing -offset $top_offset
 add_pdn_connect -grid core -layers {M1 M2}
@@ -38,7 +38,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Reach the macros' M4 supply pins with M5 straps across them
 define_pdn_grid -name macros -macro -cells $kit_macro_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width -pitch $macro_m5_strap_pitch -offset $macro_m5_strap_offset
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_strap_width -pitch $macro_m5_strap_pitch -offset $macro_m5_strap_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 pdngen

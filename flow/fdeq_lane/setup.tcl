@@ -95,8 +95,10 @@ set m8_strap_width 1.6
 set m8_strap_pitch 5.4
 set m9_strap_width 2.0
 set m9_strap_pitch 8.0
-set macro_m5_strap_pitch 2.0
-set macro_m5_strap_offset 0.8
+set m7_strap_pitch [expr {$m9_strap_pitch / 2.0}]
+set macro_m5_strap_width 0.216
+set macro_m5_strap_pitch 1.0
+set macro_m5_strap_offset 0.4
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 

@@ -1,0 +1,83 @@
+# fdeq_lane routing
+
+# Repair margins in ps, kept on the global routes for detailed routing
+set route_setup_margin 10
+set route_hold_margin 10
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Balance of the configuration clock at the crossing registers, as in the tree stage
+set core_clock_name clk_core
+set config_clock_name clk_cfg
+set crossing_delay_cell BUFx4_ASAP7_75t_L
+set crossing_most_buffers 24
+
+# Route globally on M2 to M7 with each layer's full capacity; any overflow
+# stops the stage here
+#
+# The congestion map's tightest gcells lie in the channels beside the macro
+# pins, at about 120% of the tracks after the first routes, and rip-up clears
+# them; no layer needs a lower capacity.
+global_route -congestion_report_file $report_dir/4_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slack global_route
+
+# Repair setup and hold on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corner_slack global_route
+
+# Check antennas on the global routes
+set antenna_count [check_antennas -report_file $report_dir/4_route_antennas.txt]
+puts "route: $antenna_count antenna violations on the global routes"
+
+# Route in detail
+detailed_route -output_drc $report_dir/4_route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed routing"
+
+# Balance the configuration clock's delay chain against the core clock on
+# extracted wires, since the estimates of the tree stage price the long core
+# clock trunk higher than extraction does
+set crossing [crossing_clock_pins $core_clock_name $config_clock_name]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/4_route_balance.spef
+read_spef $build_dir/4_route_balance.spef
+set chain [clock_delay_chain $config_clock_name]
+if {[llength $chain] > 0} {
+  lassign [[lindex $chain 0] getLocation] chain_x chain_y
+  set chain_location [list [microns $chain_x] [microns $chain_y]]
+  global_route -start_incremental
+  set chain_changed [balance_delay_chain $config_clock_name $crossing_delay_cell [dict get $crossing $config_clock_name] \
+    [dict get $crossing $core_clock_name] $chain_location $crossing_most_buffers]
+  if {$chain_changed} {
+    detailed_placement
+  }
+  global_route -end_incremental
+  if {$chain_changed} {
+    detailed_route -output_drc $report_dir/4_route_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "route: $violations violations after routing the new chain"
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/4_route_balance.spef
+    read_spef $build_dir/4_route_balance.spef
+    foreach corner $timing_corners {
+      set gap [expr {[lindex [clock_latency_summary [dict get $crossing $config_clock_name] $corner] 1] - \
+        [lindex [clock_latency_summary [dict get $crossing $core_clock_name] $corner] 1]}]
+      puts [format "route: %s, %s %.1f ps from %s at the crossing registers" $corner $config_clock_name $gap $core_clock_name]
+    }
+  }
+}
+if {$violations > 0} {
+  error "route: $violations routing violations left"
+}
+
+# Fill every row, keeping the taps
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+report_design_area
