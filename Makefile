@@ -97,8 +97,8 @@ check-floorplan-selftest:
 signoff: final
 	signoff run $(SIGNOFF_CONFIG)
 
-# Run the CI sequence; coverage joins the checks at RTL freeze
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+# Run the CI sequence; coverage joined the checks at RTL freeze
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_AFTER_PLACE := eq early check-floorplan
 
 ci-signoff:
