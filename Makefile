@@ -29,6 +29,7 @@ EQ_DIR := $(BUILD)/eq
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
@@ -96,6 +97,7 @@ check-floorplan-selftest:
 # Build to GDS from a clean checkout and run every check
 signoff: final
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory check-own
 
 # Run the CI sequence; coverage joined the checks at RTL freeze
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants

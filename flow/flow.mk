@@ -75,8 +75,8 @@ $(BUILD)/%.png: $(BUILD)/%.odb
 
 # Clock tree, routing, ECO and final stages
 
-# The clock tree reads the last placement step; a step after placement names itself here
-PRE_CTS_STAGE ?= 2_place
+# The clock tree reads the last placement step, the register clones
+PRE_CTS_STAGE ?= 2_2_clone
 BACKEND_ENV = $(LAYOUT_ENV) PRE_CTS_STAGE=$(PRE_CTS_STAGE)
 BACKEND_LIBRARY := $(LAYOUT_FLOW)/lib/kit.tcl $(LAYOUT_FLOW)/lib/stage.tcl $(LAYOUT_FLOW)/lib/corners.tcl \
   $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/setup.tcl

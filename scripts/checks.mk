@@ -1,0 +1,160 @@
+# Register cloning and the project's own checks
+
+CHECKS_DIR := build/checks
+CHECK_MODELS := models/fakeregfile_32x46.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_L.v
+
+# Limits of the specification
+SLVT_LIMIT_PCT := 28
+SLICE_STAGE_LIMIT := 9
+LATENCY_LIMIT := 184
+
+# Weighting slice from the reorder banks' read address to the inverse transform's input
+SLICE_FIRST := ^u_bin_store\.(low_address|high_address|bank_read)\[
+SLICE_LAST := ^u_bin_weight\.y_(lo|hi)\[
+
+.PHONY: clone eq-clone check-own check-own-selftest
+.PHONY: check-scan check-xprop check-slvt check-stages check-slice check-latency
+.PHONY: check-scan-selftest check-xprop-selftest check-slvt-selftest check-stages-selftest
+.PHONY: check-slice-selftest check-latency-selftest
+
+# Clone high-fanout control registers from placed timing
+LAYOUT_CLONE := $(LAYOUT_FLOW)/stages/clone.tcl $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/clone.tcl
+CLONED_NETLIST := $(BUILD)/2_2_clone.v
+
+clone: $(BUILD)/2_2_clone.odb
+
+$(STAMPS)/2_2_clone.stamp: $(STAMPS)/2_place.stamp FORCE
+	@scripts/stamp.sh $@ $< $(LAYOUT_CLONE)
+
+$(BUILD)/2_2_clone.odb: $(STAMPS)/2_2_clone.stamp $(BUILD)/2_place.odb
+	$(call layout_step,2_2_clone,$(LAYOUT_ENV) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/clone.tcl)
+
+$(BUILD)/2_2_clone.def $(CLONED_NETLIST) $(BUILD)/reports/clones.txt: $(BUILD)/2_2_clone.odb
+	@test -f $@
+
+# Prove the cloned netlist equal to the RTL
+CLONE_EQ_DIR := $(CHECKS_DIR)/eq/clone
+
+eq-clone: $(CLONE_EQ_DIR)/PASS
+
+$(CLONE_EQ_DIR)/inputs.stamp: $(CLONED_NETLIST) FORCE
+	@scripts/stamp.sh $@ $(CLONED_NETLIST) $(RTL_FILES) $(EQ_TOOL_FILES) --value "N=$(N)"
+
+$(CLONE_EQ_DIR)/PASS: $(CLONE_EQ_DIR)/inputs.stamp
+	$(EQ) --netlist $(CLONED_NETLIST) --stages $(SYNTH_DIR)/stages --work $(@D)
+
+# Check the final layout once it exists, else the cloned placement
+CHECK_STAGE ?= $(if $(wildcard $(BUILD)/6_final.odb),6_final,2_2_clone)
+CHECK_DATABASE := $(BUILD)/$(CHECK_STAGE).odb
+CHECK_DEF := $(BUILD)/$(CHECK_STAGE).def
+CHECK_NETLIST := $(BUILD)/$(CHECK_STAGE).v
+SCAN_CHAIN_REPORT := $(BUILD)/reports/scan_chains.txt
+
+$(SCAN_CHAIN_REPORT): $(BUILD)/2_1_global.odb
+	@test -f $@
+
+# Shift a pattern through every scan chain in the simulator
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_SELFTEST_DIR := $(CHECKS_DIR)/selftest/scan
+
+check-scan: $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT)
+	python3 scripts/check_scan.py prepare --folder $(SCAN_DIR) --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAIN_REPORT)
+	$(SIM_BENCH)
+	python3 scripts/check_scan.py verdict --folder $(SCAN_DIR)
+
+check-scan-selftest: $(CHECK_NETLIST) $(SCAN_CHAIN_REPORT)
+	python3 scripts/check_scan.py prepare --folder $(SCAN_SELFTEST_DIR) --netlist $(CHECK_NETLIST) \
+	    --chains $(SCAN_CHAIN_REPORT) --break-chain
+	$(SIM_BENCH) || echo "scan: the simulation of the broken chain failed, which the verdict judges"
+	python3 scripts/check_scan.py verdict --folder $(SCAN_SELFTEST_DIR)
+
+check-scan: private SIM_DIR = $(SCAN_DIR)
+check-scan-selftest: private SIM_DIR = $(SCAN_SELFTEST_DIR)
+check-scan check-scan-selftest: private BENCH_TOP = scan_shift_tb
+check-scan check-scan-selftest: private BENCH_RUNS = $(SIM_DIR)/runs.txt
+check-scan check-scan-selftest: private BENCH_PERIOD_NS = 10
+check-scan check-scan-selftest: private RTL_FILES = $(SIM_DIR)/cells.v $(SIM_DIR)/netlist.v
+check-scan check-scan-selftest: private BENCH_MODELS = $(CHECK_MODELS)
+check-scan check-scan-selftest: private BENCH_FILES = $(SIM_DIR)/scan_shift_tb.sv
+
+# Reset the netlist from an unknown state in the four-state simulator
+XPROP_DIR := $(CHECKS_DIR)/xprop
+XPROP_SELFTEST_DIR := $(CHECKS_DIR)/selftest/xprop
+
+check-xprop: $(CHECK_NETLIST)
+	python3 scripts/check_xprop.py prepare --folder $(XPROP_DIR) --netlist $(CHECK_NETLIST)
+	$(SIM_BENCH)
+	python3 scripts/check_xprop.py verdict --folder $(XPROP_DIR)
+
+check-xprop-selftest: $(CHECK_NETLIST)
+	python3 scripts/check_xprop.py prepare --folder $(XPROP_SELFTEST_DIR) --netlist $(CHECK_NETLIST) --break-reset
+	$(SIM_BENCH) || echo "xprop: the simulation without the reset failed, which the verdict judges"
+	python3 scripts/check_xprop.py verdict --folder $(XPROP_SELFTEST_DIR)
+
+check-xprop: private SIM_DIR = $(XPROP_DIR)
+check-xprop-selftest: private SIM_DIR = $(XPROP_SELFTEST_DIR)
+check-xprop check-xprop-selftest: private BENCH_TOP = reset_xprop_tb
+check-xprop check-xprop-selftest: private BENCH_RUNS = $(SIM_DIR)/runs.txt
+check-xprop check-xprop-selftest: private RTL_FILES = $(SIM_DIR)/cells.v $(SIM_DIR)/netlist.v
+check-xprop check-xprop-selftest: private BENCH_MODELS = $(CHECK_MODELS)
+check-xprop check-xprop-selftest: private BENCH_FILES = $(SIM_DIR)/reset_xprop_tb.sv
+
+# Count the SLVT cells
+check-slvt: $(CHECK_DEF)
+	python3 scripts/check_slvt.py $(CHECK_DEF) --limit-pct $(SLVT_LIMIT_PCT)
+
+check-slvt-selftest: $(CHECK_DEF)
+	python3 scripts/check_slvt.py $(CHECK_DEF) --limit-pct $(SLVT_LIMIT_PCT) --self-test --work $(CHECKS_DIR)/selftest/slvt
+
+# Table the worst path of each arithmetic stage at the slow corner
+# The self-test moves a register, which only a placed layout's estimated wires follow.
+STAGE_TABLE := $(BUILD)/reports/stage_balance.txt
+
+check-stages: $(CHECK_DATABASE)
+	scripts/check_stage_balance.tcl $(CHECK_DATABASE) $(LAYOUT_SDC) $(STAGE_TABLE)
+
+check-stages-selftest: $(BUILD)/2_2_clone.odb
+	@mkdir -p $(CHECKS_DIR)/selftest/stages
+	scripts/check_stage_balance.tcl --self-test $(BUILD)/2_2_clone.odb $(LAYOUT_SDC) $(CHECKS_DIR)/selftest/stages/stage_balance.txt
+
+# Count the register stages of the weighting slice
+check-slice: $(CHECK_NETLIST)
+	python3 scripts/check_slice_depth.py $(CHECK_NETLIST) --from '$(SLICE_FIRST)' --to '$(SLICE_LAST)' \
+	    --limit $(SLICE_STAGE_LIMIT)
+
+check-slice-selftest: $(CHECK_NETLIST)
+	python3 scripts/check_slice_depth.py $(CHECK_NETLIST) --from '$(SLICE_FIRST)' --to '$(SLICE_LAST)' \
+	    --limit $(SLICE_STAGE_LIMIT) --self-test --work $(CHECKS_DIR)/selftest/slice
+
+# Measure the latency in every bench run, built as sign-off builds it
+LATENCY_DIR := $(CHECKS_DIR)/latency
+
+check-latency:
+	rm -f $(LATENCY_DIR)/two_state/*.log
+	$(VERILATOR_BENCH)
+	python3 scripts/check_latency.py $(LATENCY_DIR)/two_state --limit $(LATENCY_LIMIT)
+
+check-latency: private SIM_DIR = $(LATENCY_DIR)
+
+check-latency-selftest:
+	python3 scripts/check_latency.py --self-test $(CHECKS_DIR)/selftest/latency --limit $(LATENCY_LIMIT)
+
+# Run every check, or every self-test, and count them
+OWN_CHECKS := eq-clone check-scan check-xprop check-slvt check-stages check-slice check-latency
+OWN_SELFTESTS := $(addsuffix -selftest,$(filter check-%,$(OWN_CHECKS)))
+
+check-own check-own-selftest:
+	@passed=0; \
+	failed=0; \
+	for step in $(if $(filter check-own,$@),$(OWN_CHECKS),$(OWN_SELFTESTS)); do \
+	    echo "$@: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "$@: $$step passed"; \
+	        passed=$$((passed + 1)); \
+	    else \
+	        echo "$@: $$step FAILED"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
