@@ -72,8 +72,9 @@ are named by their plusarg.
        post-adds, and the final sum with rounding and saturation) and the
        conjugation folded into the pre-add. Stage cuts of both transforms are
        settled from placed timing.
-     - The stage balance table from routed SS timing in the run records. No
-       run record holds it yet.
+     - The per-stage table from placed SS timing in run r02 (spread 107.6 ps)
+       and from routed SS timing in run r05 (spread 118.9 ps), both under
+       the limit of 177.8 ps.
    * - DR-6
      - Output beat 7 needs y[31], which leaves the inverse transform in the
        same cycle in which the beat had to leave with 24 cycles of output
@@ -120,7 +121,8 @@ are named by their plusarg.
        the crossing registers, within 30 ps.
      - The clock tree stage's report of both insertion delays at the crossing
        registers and their difference, and sign-off timing of the crossing
-       paths in both modes. No run record holds them yet.
+       paths in both modes. Run r03 records both insertion delays, and run
+       r06 the routed figures (8.9 ps apart at SS) with sign-off timing.
    * - DR-10
      - A 6:1 core with 2 um margins gave a die of 304 by 54 um, which is 5.6:1.
      - minor

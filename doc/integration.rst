@@ -145,43 +145,32 @@ Power and IR drop
 
 The static IR drop must stay within 2% of the supply on each rail, from the
 chip's supply to the cells. The lane and the top share it, because their drops
-add.
+add. The lane's sign-off holds the lane alone to the full 2%, so the top's
+share is what the lane leaves.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Level
-     - Share of the static IR drop
-   * - lane, from its M9 pins to its cells
-     - 1.0%
-   * - top, from the chip's supply to the lane's M9 pins
-     - 1.0%
-
-The lane's analysis feeds each rail over its M9 pins, with the workload's
-activity, 3.0 mW for each 64x64 macro and 2.0 mW for each 32x46 macro. The
-lane's sign-off holds it to the full 2%. If the lane's figure ends above 1.0%,
-the top's share is 2% less that figure.
+The lane's analysis feeds each rail at the middle of each of its 38 M9 straps
+per rail, with the workload's activity. Each register file counts at its
+Liberty power plus the specified 3.0 mW (64x64) or 2.0 mW (32x46), which makes
+the figures near the macros pessimistic.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure
-     - Plan
-     - Measured
-   * - Lane power, functional mode
-     -
-     - set at integration
-   * - Static IR drop of the lane, worst rail, at placement with default
-       activity (estimate)
-     - 1.0%
-     - 1.44% (``VDD``)
-   * - Static IR drop of the lane, worst rail, at sign-off
-     - 1.0%
-     - set at integration
+   * - Figure (run r06)
+     - ``VDD``
+     - ``VSS``
+   * - Static IR drop of the lane, from the middle of its M9 straps
+     - 1.77%
+     - 1.54%
+   * - Share left to the top, from the chip's supply to those points
+     - 0.23%
+     - 0.46%
 
-The placement figure is already above the lane's share.
+The lane's power in the functional workload is 90.8 mW at the typical corner,
+69.6 mW of it in the eight register files as counted above. If your top feeds
+the M9 straps anywhere other than near their middles, rerun the lane's drop
+with your feed points (``[power]`` in ``signoff/fdeq_lane.toml``).
 
 
 Hand-off views

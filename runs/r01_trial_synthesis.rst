@@ -1,6 +1,6 @@
-==================================
+===================================
 r01 Trial synthesis and size choice
-==================================
+===================================
 
 The full RTL was synthesized at the slow corner (SS LVT) with scan-ready
 flops, clock gates and every register kept, at each legal transform size.

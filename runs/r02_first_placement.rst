@@ -5,10 +5,9 @@ r02 First placement
 The first placement of the full netlist (``make synth place THREADS=8``,
 commit eb99a25) missed setup at the slow corner by 112 ps.
 
-::
+The worst endpoints, grouped by start and end register (slack in ps, count
+of failing endpoints)::
 
-   worst slack max -112.3
-   tns max -14279.7
    -112.3    22 rst_core_n -> u_out_select.sel_s1
    -111.0     9 u_inv_fft.stage[2]...hi_cosine_held -> ...u_hi_rotator.re_cosine
     -97.2    16 u_bin_store.x_lo -> u_bin_weight.u_direct_lo.common_product
@@ -46,3 +45,37 @@ placement stage gained a setup repair on placed wires with a 20 ps margin.
      - 53.6%
 
 Hold was not judged at this stage, since the clocks are still ideal.
+
+Per-stage worst path at the slow corner on the placed and cloned database
+(``make check-stages CHECK_STAGE=2_2_clone``, estimated wires, ideal
+clocks). Every arithmetic stage lies between 698 and 806 ps, so the stage
+cuts planned in the specification stand and no cut moved.
+
+::
+
+   stage                                   ends  delay_ps
+   inverse step 2 rotator sum                48     805.8
+   weighting stage 5, post-adds             200     804.8
+   weighting stage 4, products              300     801.5
+   forward step 3 rotator sum                48     799.8
+   inverse step 4 rotator products          160     799.6
+   forward step 1 rotator products          160     798.0
+   forward step 3 rotator products          160     796.0
+   inverse step 2 rotator products          160     795.5
+   forward step 1 rotator sum                48     792.7
+   inverse step 4 rotator sum                48     789.5
+   weighting stage 6, sum and rounding       47     788.7
+   inverse step 4 butterfly                  49     764.7
+   inverse step 2 butterfly                  49     742.3
+   inverse step 0 butterfly                  49     736.4
+   forward step 1 butterfly                  46     731.1
+   forward step 4 butterfly                  46     729.5
+   inverse step 5 butterfly                  48     724.8
+   forward step 2 butterfly                  46     722.8
+   forward step 5 butterfly                  46     722.3
+   forward step 0 butterfly                  46     718.7
+   inverse step 3 butterfly                  48     713.5
+   forward step 3 butterfly                  46     708.3
+   inverse step 1 butterfly                  48     698.2
+   weighting stage 3, SRAM read aside       192     405.1
+   # spread 107.6 ps (slowest 805.8, fastest 698.2), limit 177.8 ps

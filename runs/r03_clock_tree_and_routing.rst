@@ -4,12 +4,8 @@ r03 Clock tree and first routing
 
 The placed lane (commit 3a50e22) was taken through the clock tree, routing
 and the final stage with the new back-end scripts, then through a whole
-sign-off run. Detailed routing stopped at once.
-
-::
-
-   [ERROR DRT-0073] No access point for u_coef_store.u_coef_p1_hi.u_macro/rdata_out[0]
-   (fakeregfile_64x64). 1384 pins have none (...).
+sign-off run. Detailed routing stopped at once: the router found no access
+point on any of the 1,384 register file pins (``tools/logs/route_macro_pins.txt``).
 
 The floorplan placed each macro flush with its core edge, at y = 1.080,
 21.950 and 33.150 um. The register files' M4 pins sit on a 0.048 um grid

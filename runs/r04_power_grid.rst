@@ -1,6 +1,6 @@
-====================
+=====================
 r04 Power grid repair
-====================
+=====================
 
 Sign-off's static drop on the first routed layout, with each M9 strap fed at
 its middle::
