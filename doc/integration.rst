@@ -89,7 +89,11 @@ and hold slack of the crossing paths, which the lane's run records list.
      - shift through the 16 scan chains, ``scan_en`` high
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. Hold is
-also checked at the fast corner.
+also checked at the fast corner, where the signed-off lane keeps 3.5 ps of
+hold slack and 29.0 ps of setup slack at the slow corner (run r06). A flat
+timing run of the top can read hold inside a block a few ps worse than the
+block alone, so time the lane flat with its SPEF before you rely on that
+margin.
 
 
 Resets

@@ -66,3 +66,12 @@ sources.VSS = [
     ["M9", 259.090, 25.395], ["M9", 267.090, 25.395], ["M9", 275.090, 25.395], ["M9", 283.090, 25.395],
     ["M9", 291.090, 25.395], ["M9", 299.090, 25.395],
 ]
+
+# The layout's clone stage copies these registers from placed timing; the
+# register check against the RTL cannot pair the copies, so what they feed
+# rests on its random runs. The equiv check proves the final netlist, copies
+# included, equal to the synthesized one.
+[[retimed]]
+registers = ["unit_reset_n", "u_fwd_fft.stage*.control.swap_line*", "u_fwd_fft.stage*.control.u_phase.phase*",
+             "u_inv_fft.stage*.control.swap_line*", "u_inv_fft.stage*.control.u_phase.phase*"]
+reason = "cloned by the layout from placed timing (flow/fdeq_lane/clone.tcl); the copies share their original's data, clock and scan connections"

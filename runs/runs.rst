@@ -1,0 +1,92 @@
+=========
+Run table
+=========
+
+One row for each run that decided something, newest last. Setup and hold
+slack are the worst at any corner (setup at SS, hold at FF), in ps, from the
+flow's own report or, where the row says so, from sign-off. Area is the
+placed cell area, macros included, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - r01 first synthesis
+     - synthesis
+     - -191.0 (ideal)
+     - -29,222
+     -
+     -
+     -
+     - 6,966
+   * - r01 registered clk_cfg reset
+     - synthesis
+     - -93.3 (ideal)
+     -
+     -
+     -
+     -
+     - 6,896
+   * - r02 first placement
+     - placement
+     - -112.3
+     - -14,280
+     -
+     - 0 (estimate)
+     -
+     - 7,799
+   * - r02 pipelined reset, setup repair
+     - placement
+     - +30.6
+     - 0
+     -
+     - 0 (estimate)
+     -
+     - 7,893
+   * - r03 macros flush with the edge
+     - detailed route, stopped
+     -
+     -
+     -
+     - 0
+     - no access to 1,384 macro pins
+     -
+   * - r03 macros on the M4 pitch
+     - sign-off
+     - +32.4 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 8,243
+   * - r04 macro M5 and M7 straps
+     - sign-off
+     - +32.4 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 8,243
+   * - r05 register clones
+     - placement
+     - +33.3
+     - 0
+     -
+     - 0 (estimate)
+     -
+     - 7,925
+   * - r06 sign-off with clones
+     - sign-off, SIGNOFF PASS
+     - +29.0 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - 0
+     - 0
+     - 8,224

@@ -12,7 +12,7 @@ outline that abuts its sister lanes to the north and south.
 ![Routed lane, west edge on the left](doc/images/fdeq_lane_layout.png)
 
 The picture is drawn by `flow/picture.tcl` from the final DEF of the run in
-`runs/r05_signoff.rst`.
+`runs/r06_signoff.rst`.
 
 ## Targets and results
 
@@ -20,21 +20,22 @@ Every figure comes from the run that the last column names (records in `runs/`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock `clk_core` | 888.89 ps at SS, 0.63 V, 100 C | setup slack +32.4 ps (SS), hold +8.2 ps (FF), TNS 0 | r05 |
-| Clock `clk_cfg` | `clk_core` / 2, tree within 30 ps of `clk_core` at the crossing registers | 7.6 ps apart at SS, -1.0 ps at FF | r03 |
-| Throughput | 1.5 samples per cycle at N = 64 | 1.5053 | r05, bench `+test=workload` |
-| Latency | constant, at most 184 cycles | 144 cycles in every run, spread 0 | r05 |
-| Weighting slice | at most 9 register stages | 6 | r04 |
-| Stage balance | slowest minus fastest arithmetic stage under 177.8 ps | see r04 | r04 |
-| Outline | 6:1, east-west | die 306.18 x 51.03 um (6.000:1) | r05 |
-| Starting utilization | 52% | 52.2% at the floorplan, 55.9% routed | r05 |
-| Pins | sample input and AXI4-Lite west, output east, none north or south | 161 west, 58 east | r05, `make check-floorplan` |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | r05 |
-| Static IR drop | 2% per rail | VDD 1.77%, VSS 1.54% | r05 |
-| SLVT share | at most 28% of cells | 0% | r05 |
-| Size | about 52,000 cells plus 8 macros | 43,964 placed cells plus 8 macros (38,245 synthesized) | r05 |
-| Coverage | 90% of lines and branches | 100% and 100% | r05 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r05 |
+| Clock `clk_core` | 888.89 ps at SS, 0.63 V, 100 C | setup slack +29.0 ps (SS), hold +3.5 ps (FF), TNS 0, in both modes | r06 |
+| Clock `clk_cfg` | `clk_core` / 2, tree within 30 ps of `clk_core` at the crossing registers | 8.9 ps apart at SS, 8.1 ps at FF | r06 |
+| Throughput | 1.5 samples per cycle at N = 64 | 1.5053 | r06, bench `+test=workload` |
+| Latency | constant, at most 184 cycles | 144 cycles in every run, spread 0 | r06 |
+| Weighting slice | at most 9 register stages | 6 | r05 |
+| Stage balance | slowest minus fastest arithmetic stage under 177.8 ps | 118.9 ps routed (107.6 ps placed) | r05, r02 |
+| Outline | 6:1, east-west | die 306.18 x 51.03 um (6.000:1) | r06 |
+| Starting utilization | 52% | 52.2% at the floorplan, 55.7% routed | r06 |
+| Pins | sample input and AXI4-Lite west, output east, none north or south | 161 west, 58 east | r06, `make check-floorplan` |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | r06 |
+| Static IR drop | 2% per rail | VDD 1.77%, VSS 1.54% | r06 |
+| SLVT share | at most 28% of cells | 0% | r06 |
+| Size | about 52,000 cells plus 8 macros | 43,449 placed cells plus 8 macros (38,245 synthesized) | r06 |
+| Coverage | 90% of lines and branches | 100% and 100% | r06 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r06 |
+| Register clones | from placed timing, equivalence, table with slack | 17 registers, 22 copies; sign-off equivalence passes, the project's own equivalence job gives no answer | r05 |
 
 The macros are the kit's `fakeregfile` register files, which have a typical
 timing view only and no layout. Every figure that depends on their timing or
@@ -43,10 +44,16 @@ plus the specified 3.0 mW (64x64) or 2.0 mW (32x46).
 
 ## Status
 
-The lane has passed the whole sign-off in both modes at SS, TT and FF (see
-`runs/r05_signoff.rst`, which holds the verdict and the list of anything still
-open in `signoff/pending`). The RTL is frozen; an RTL change now needs a
-reason from a report, a review or a failing test.
+The lane is signed off: the whole sign-off run in both modes at SS, TT and FF
+ends in SIGNOFF PASS with 28 checks passed (`runs/r06_signoff.rst`), and the
+project's own checks pass but one. The equivalence job of the project's own on
+the cloned placement gives no answer, so that item stands open in
+`signoff/pending` with its evidence; sign-off's own equivalence and RTL checks
+pass on the final netlist with the clones. Hold at the fast corner closes with
+3.5 ps, which leaves little for a flat top (see `doc/integration.rst`).
+
+The RTL is frozen; an RTL change now needs a reason from a report, a review or
+a failing test.
 
 ## Building and testing
 
