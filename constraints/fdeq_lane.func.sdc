@@ -9,6 +9,13 @@ create_clock -name clk_cfg -period 1777.78 -waveform {0 888.89} [get_ports clk_c
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Add the port skew that the top may leave between the two clocks to every crossing, both ways
+set port_skew 30
+foreach {launch capture} {clk_core clk_cfg clk_cfg clk_core} {
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {27 + $port_skew}]
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {8 + $port_skew}]
+}
+
 # Propagate clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -5,7 +5,9 @@ fdeq_lane design review
 The plan was checked against worked cases before design work began, and then
 fixed. Each row gives a fault that was shown with a failing case, the fix now
 in the plan, and the testbench run or flow check that covers it. Testbench runs
-are named by their plusarg.
+are named by their plusarg. DR-11 to DR-13 come from a second check of the plan
+against worked cases, made after the first sign-off. Each of them was run on
+the design as it then stood, and run r07 records the outcome.
 
 .. list-table::
    :header-rows: 1
@@ -96,10 +98,13 @@ are named by their plusarg.
        request that meets a core reset ends in SLVERR without acting. The core
        ignores a request until it has seen it low.
      - ``+test=reset_pulse`` pulses ``rst_core_n`` for one cycle 0 to 10
-       ``clk_core`` cycles after a coefficient, MATRIX0 or SWAP write is
-       presented, at both phases of ``clk_cfg``. Pulses 0 to 2 cycles after
-       it end in SLVERR, and the bench checks that the write did not act.
-       Later pulses end in OKAY, and the write acted exactly once.
+       ``clk_core`` cycles after a coefficient, MATRIX0, MATRIX_COMMIT or SWAP
+       write is presented, at both phases of ``clk_cfg``. A reset at the edge
+       before the acceptance, at the acceptance or at the edge after it must
+       end in SLVERR, and the bench checks that the write did not act. Every
+       other pulse must end in OKAY, and the write acted exactly once. Each
+       commit trial is followed by a block, which shows on the stream whether
+       the commit acted.
    * - DR-8
      - A 6.08 um bank between two macros, with 5 um channels and 2 um halos,
        left a 12.1 um row segment. Segments under 14 um get no taps, so hold
@@ -130,3 +135,45 @@ are named by their plusarg.
      - The outline and pins checks of ``scripts/check_floorplan.tcl`` in CI
        hold the die to 6:1 along the east-west axis and the pins to the west
        and east edges.
+   * - DR-11
+     - The top derives ``clk_cfg`` from ``clk_core`` by a divider and its own
+       tree, so the two edges reach the ports some ps apart, while the lane
+       was timed with them exactly together. With ``clk_cfg`` 30 ps early, the
+       routed lane of run r06 missed hold at the fast corner by up to 14.9 ps
+       on 84 crossing endpoints, at any clock frequency. The lane's timing
+       models do not show these paths, so the top's timing passes as well.
+     - serious
+     - The interface limits the skew between the two clock ports to 30 ps,
+       either clock the earlier. The SDC adds the 30 ps to the setup and hold
+       uncertainty of every crossing path in both directions and in both modes.
+     - Sign-off setup and hold in both modes at the slow and fast corners with
+       that SDC (run r07).
+   * - DR-12
+     - A core agent that registers the request first and acts one
+       ``clk_core`` edge later raises its acknowledge at a ``clk_cfg`` edge.
+       A one-cycle core reset at the next edge clears the acknowledge, the AXI
+       side sees only the reset flag and answers SLVERR, and the pending swap
+       that survived the reset is still applied. Firmware that trusts SLVERR
+       then writes the wrong shadow page.
+     - serious
+     - Already met by the design. The core acts and acknowledges at the first
+       ``clk_core`` edge after the write's acceptance, and the next edge is the
+       ``clk_cfg`` edge at which the AXI side takes the acknowledge, so no
+       reset can clear an acknowledge unseen. The interface now states this and
+       the outcome of a reset at the response edge.
+     - ``+test=reset_pulse`` pulses ``rst_core_n`` 0 to 10 cycles after a SWAP
+       write and checks STATUS after each response. A copy of the design with
+       the action one edge later failed this run, with a SWAP at a delay of 4
+       answered SLVERR and applied (run r07).
+   * - DR-13
+     - MATRIX0 and MATRIX1 acted at once. Changing rows (1,0) and (0,1) to
+       (0,1) and (1,0) while samples flow left both rows at (0,1) between the
+       two writes, so every block in that window carried Q on both outputs.
+     - serious
+     - MATRIX0 and MATRIX1 write a staged matrix. A MATRIX_COMMIT write copies
+       all four values at once into the committed matrix, which each block
+       copies as its first beat enters ``iq_matrix``. The model holds the same
+       rule.
+     - ``+test=matrix`` makes that change with the two staging writes blocks
+       apart, and checks every block bit-exact against the whole old or the
+       whole new matrix.

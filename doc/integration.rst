@@ -61,15 +61,19 @@ at x = 303.09 um.
 Clocks
 ======
 
-``clk_cfg`` is ``clk_core`` divided by two at the top, and the two must reach
-the lane's ports with their rising edges aligned. The lane's SDC defines each
-clock on its own port with that phase, and times the paths between them as
-synchronous paths. The tightest of them has one ``clk_core`` period.
+``clk_cfg`` is ``clk_core`` divided by two at the top. Their rising edges
+must reach the lane's ports within 30 ps of each other, at every corner and in
+both modes, with either clock the earlier. The lane's SDC defines each clock on
+its own port, times the paths between them as synchronous paths, and adds the
+30 ps to the uncertainty of every crossing path for setup and for hold. The
+tightest crossing path has one ``clk_core`` period.
 
+The lane's timing models show only its ports, so a top whose own timing passes
+can still break this limit. Check it with the insertion delays of both clocks
+at the lane's ports, in every corner, as part of the top's clock tree sign-off.
 Inside the lane, the ``clk_cfg`` tree is built to the insertion delay of
-``clk_core`` at the crossing registers, within 30 ps. Skew between the two
-clock ports at the top adds to that, so the top must keep it within the setup
-and hold slack of the crossing paths, which the lane's run records list.
+``clk_core`` at the crossing registers, and that balance is timed in the
+lane's own sign-off on top of the 30 ps.
 
 .. list-table::
    :header-rows: 1

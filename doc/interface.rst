@@ -30,6 +30,7 @@ Ports
      - 1
      -
      - configuration clock, ``clk_core`` divided by two, rising edges aligned
+       within the skew limit below
    * - ``rst_core_n``
      - in
      - 1
@@ -163,6 +164,34 @@ The AXI4-Lite port has no PROT signals. Responses are OKAY (0b00) and SLVERR
 register.
 
 
+Clocks at the ports
+===================
+
+``clk_cfg`` is ``clk_core`` divided by two at the top. Every ``clk_cfg`` rising
+edge must reach the lane's port together with a ``clk_core`` rising edge, and
+the top must keep the two within the following limit at every corner and in
+both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Limit
+     - Value
+     - Direction
+   * - Skew between the rising edges of ``clk_cfg`` and ``clk_core`` at the
+       lane's ports
+     - 30 ps at most
+     - either clock may be the earlier
+
+The paths between the two clocks have no synchronizer, so this skew adds to
+their timing inside the lane. The lane's SDC therefore times every path from
+``clk_core`` to ``clk_cfg`` and from ``clk_cfg`` to ``clk_core`` with the
+30 ps added to the clock uncertainty, for setup and for hold. The timing
+models of the lane describe only its ports and do not show these paths, so the
+limit must be met at the top even where the top's timing passes.
+
+
 Sample stream
 =============
 
@@ -264,6 +293,10 @@ ignored. The reset value is the value after a reset of both domains.
      - MATRIX1
      - read and write
      - 0x0400_0000 (m10 = 0, m11 = 1024)
+   * - 0x018
+     - MATRIX_COMMIT
+     - write only, reads 0
+     -
    * - 0x020
      - FRAME_ERRORS
      - read only, any write clears
@@ -329,11 +362,15 @@ Fields
    * - MATRIX0
      - 12:0, 28:16
      - ``m00``, ``m01``
-     - matrix values, two's complement, value / 1024
+     - staged matrix values, two's complement, value / 1024
    * - MATRIX1
      - 12:0, 28:16
      - ``m10``, ``m11``
-     - matrix values, two's complement, value / 1024
+     - staged matrix values, two's complement, value / 1024
+   * - MATRIX_COMMIT
+     - 31:0
+     -
+     - any value, which is ignored
    * - counters
      - 15:0
      - count
@@ -343,8 +380,9 @@ Fields
      - ``re``, ``im``
      - A[k] or B[k] of the shadow page, two's complement, value / 1024
 
-The matrix fields read back as written, 13 bits without sign extension. The
-coefficient registers exist for k in [0, N), which is 0x800 to 0x9FC at
+The matrix fields read back as written, 13 bits without sign extension. They
+are the staged matrix, which the output uses only after a MATRIX_COMMIT write
+(see Matrix update). The coefficient registers exist for k in [0, N), which is 0x800 to 0x9FC at
 N = 64. The counters are specified in the plan, the framing error counter
 above.
 
@@ -352,7 +390,8 @@ A write to ID, or one to STATUS with bit 3 low, is answered OKAY and changes
 nothing. Every other address is an error, which includes any address whose two
 low bits are not zero and the coefficient addresses from 0x800 + 8N upward. A
 read of it returns 0 with SLVERR, and a write gets SLVERR and does nothing.
-Reads of SWAP and of the coefficient registers return 0 with OKAY.
+Reads of SWAP, MATRIX_COMMIT and of the coefficient registers return 0 with
+OKAY.
 
 
 AXI behaviour
@@ -380,8 +419,8 @@ one write and one read at a time, and the two channels are independent.
   high, also while the core is in reset.
 
 A write is in progress from its handshake until its response is taken. Writes
-that need the core side (SWAP, MATRIX0, MATRIX1, the counters, COEF_A and
-COEF_B) are also held as follows. The hold depends on the address only, so a
+that need the core side (SWAP, MATRIX0, MATRIX1, MATRIX_COMMIT, the counters,
+COEF_A and COEF_B) are also held as follows. The hold depends on the address only, so a
 write with a wrong strobe to such an address waits like any other and then gets
 SLVERR.
 
@@ -391,7 +430,7 @@ SLVERR.
 
    * - Writes to
      - Held while
-   * - SWAP, MATRIX0, MATRIX1, counters, COEF_A, COEF_B
+   * - SWAP, MATRIX0, MATRIX1, MATRIX_COMMIT, counters, COEF_A, COEF_B
      - the core is in reset or its reset flag is up
    * - COEF_A, COEF_B
      - also while ``swap_pending`` is 1
@@ -422,9 +461,13 @@ the request and the acknowledge need no synchronizer.
    before the AXI side can accept another write.
 
 The core cannot act at any later edge, because its reset flag stays up until
-the AXI side has seen it. A write that ends in SLVERR has therefore not acted,
-and one that ends in OKAY has acted exactly once. This holds for a core reset
-as short as one ``clk_core`` cycle, at either phase of ``clk_cfg``.
+the AXI side has seen it. The core performs the write and raises the
+acknowledge at the same edge, and the next ``clk_core`` edge is the
+``clk_cfg`` edge at which the AXI side takes the acknowledge. A core reset
+therefore cannot clear an acknowledge before the AXI side has seen it. A write
+that ends in SLVERR has not acted, and one that ends in OKAY has acted exactly
+once. This holds for a core reset as short as one ``clk_core`` cycle, at either
+phase of ``clk_cfg``.
 
 The core side keeps a sticky reset flag, which is set at every ``clk_core``
 edge at which the core is in reset. For the first two ``clk_core`` edges after
@@ -472,16 +515,21 @@ new shadow page.
 Matrix update
 =============
 
-The matrix values change when the core acts on a MATRIX0 or MATRIX1 write. A
-block copies the values that stand just before the ``clk_core`` edge that ends
-cycle T + 140, four cycles before its first output beat, and uses the copy for
-all its beats. A write that the core acts on at that edge or later reaches the
-next block.
+The matrix is held twice. MATRIX0 and MATRIX1 write the staged matrix, which
+the output never uses. A MATRIX_COMMIT write copies all four staged values into
+the committed matrix, at the ``clk_core`` edge at which the core acts on it. The
+data path uses only the committed matrix.
 
-The two rows are separate writes. A block that takes its copy between the
-MATRIX0 write and the MATRIX1 write uses the new first row and the old second
-row. If no block may see that mix, you change the matrix while the stream is
-stopped.
+A block copies the committed matrix that stands just before the ``clk_core``
+edge that ends cycle T + 140, four cycles before its first output beat, and
+uses the copy for all its beats. A commit that the core acts on at that edge or
+later reaches the next block. With no block in the lane, the next block to
+arrive uses the new matrix. Every block is therefore corrected with either the
+whole old matrix or the whole new one, also while samples flow.
+
+To change the matrix, you write MATRIX0 and MATRIX1 in either order, and then
+MATRIX_COMMIT. Reads of MATRIX0 and MATRIX1 return the staged values, so you
+can check them before the commit.
 
 
 Resets
@@ -518,13 +566,14 @@ delayed signal.
      - one ``clk_cfg`` cycle
    * - both
      - Clears the configuration state. The active page becomes 0, no swap is
-       pending, ``swap_target`` becomes 0, the matrix becomes the identity and
-       the five counters become 0. The coefficient memories are never cleared.
+       pending, ``swap_target`` becomes 0, the staged and the committed matrix
+       become the identity and the five counters become 0. The coefficient memories are never cleared.
      - ``rst_cfg_n`` low at a ``clk_cfg`` edge, and ``rst_core_n`` low at
        that edge or at the ``clk_core`` edge before it
 
 The configuration state is ``active_page``, ``swap_pending``,
-``swap_target``, the four matrix values and the five counters. It is cleared
+``swap_target``, the four staged and the four committed matrix values and the
+five counters. It is cleared
 two ``clk_core`` cycles after the edge at which ``rst_core_n`` is sampled low.
 If you hold both resets low together for at least one ``clk_cfg`` cycle, the
 rule above is met. You do so at power-on, because nothing else clears the
@@ -591,8 +640,17 @@ Requests that meet
    * - A SWAP write acted on at a block's boundary edge
      - The block uses the old page. The swap stays pending and is applied at
        the next boundary, or once the block has left stage 2 of the slice.
-   * - A matrix write acted on at the edge at which a block copies the matrix
+   * - A MATRIX0 or MATRIX1 write while blocks flow
+     - It changes only the staged matrix. Every block uses the committed
+       matrix until the core acts on a MATRIX_COMMIT write.
+   * - A MATRIX_COMMIT write acted on at the edge at which a block copies the
+       matrix
      - The block uses the old values, and the next block the new ones.
+   * - A MATRIX_COMMIT write with nothing staged since the last commit
+     - It changes nothing, and the response is OKAY.
+   * - A MATRIX0 or MATRIX1 write after a MATRIX_COMMIT write's response
+     - It changes the staged matrix only. The committed matrix keeps the
+       values of the earlier commit.
    * - A counter clear and counted events at the same ``clk_core`` edge
      - The clear wins. The events that reach the counter at that edge are
        lost, and the counter counts from 0 at the next edge.
@@ -604,6 +662,10 @@ Requests that meet
        stays set while the core is in reset.
    * - A write that needs the core side, pending across a core reset
      - SLVERR, and the write has not acted.
+   * - A core reset at the ``clk_core`` edge after the core acted on a write,
+       which is the edge of the write's response
+     - OKAY, and the write has acted. A SWAP write stays pending across the
+       reset and is applied as described under Resets.
    * - A write in flight across a reset of ``clk_cfg``
      - No response. The write may or may not have acted.
 

@@ -303,9 +303,12 @@ The matrix is applied to each sample (yi, yq)::
    out_i = SAT(RHE(m00·yi + m01·yq, 11), 10)
    out_q = SAT(RHE(m10·yi + m11·yq, 11), 10)
 
-The identity matrix is m00 = m11 = 1024 and m01 = m10 = 0. ``iq_matrix`` copies
-the four values from ``cfg_core`` at the clock edge that takes a block's first
-beat, and uses that copy for the whole block, so a block never mixes two sets.
+The identity matrix is m00 = m11 = 1024 and m01 = m10 = 0. ``cfg_core`` holds
+a staged matrix, which MATRIX0 and MATRIX1 write, and a committed matrix, which
+takes all four staged values at once on a MATRIX_COMMIT write. ``iq_matrix``
+copies the committed values at the clock edge that takes a block's first beat,
+and uses that copy for the whole block. A block therefore never mixes two
+matrices, and never sees a matrix that firmware has only half written.
 
 
 Saturation counters
@@ -495,13 +498,22 @@ Clocks and resets
    * - ``clk_cfg``
      - 1777.78 ps
      - ``cfg_axi``, divided from ``clk_core`` by two at the top, rising edges
-       aligned at the lane's ports
+       within 30 ps of ``clk_core`` at the lane's ports
 
 Paths between the two clocks are synchronous and timed by the SDC, with no
 synchronizer. The ``clk_cfg`` tree is built to the insertion delay of
 ``clk_core`` at the crossing registers, within 30 ps, and the clock tree stage
 reports both latencies. A crossing path has one ``clk_core`` period in the
 worst case.
+
+The top cannot deliver the two clocks with their edges exactly together, so
+the interface allows up to 30 ps of skew between them at the ports, in either
+direction. The SDC adds these 30 ps to the uncertainty of every crossing path,
+which gives 57 ps for setup and 38 ps for hold in both directions. The lane's
+own balance at the crossing registers is timed on top of that from the
+extracted clock tree. On the routed database of run r06 the crossing
+paths kept 177.8 ps of setup slack at the slow corner, so the allowance costs
+only hold buffers (run r07).
 
 ``rst_core_n`` and ``rst_cfg_n`` are synchronous and active low, one for each
 clock. Control registers (tokens and state) are reset, and pure datapath
@@ -540,8 +552,8 @@ banks, as follows.
   ``coef_store`` and the arithmetic registers of ``bin_weight``, while no word
   is in the slice.
 * The block's matrix copy in ``iq_matrix``.
-* The request and read data registers of ``cfg_axi``, and the matrix and
-  coefficient write registers of ``cfg_core``.
+* The request and read data registers of ``cfg_axi``, and the staged matrix,
+  committed matrix and coefficient write registers of ``cfg_core``.
 
 The RTL has no other clock gating.
 
@@ -767,7 +779,7 @@ The long axis places control and configuration registers far from their loads.
 Block tokens travel with the data, so the transforms need no phase counter
 across the die. High-fanout control registers are cloned from placed timing,
 not duplicated in the RTL, and the cloned netlist passes equivalence. The
-matrix values and ``page_next`` leave ``cfg_core`` in the west band and reach
+committed matrix values and ``page_next`` leave ``cfg_core`` in the west band and reach
 ``iq_matrix`` in the east band and ``coef_store`` in the middle band within one
 cycle.
 
