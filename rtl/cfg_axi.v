@@ -30,6 +30,7 @@ module cfg_axi #(
     output reg         req_swap,
     output reg         req_matrix0,
     output reg         req_matrix1,
+    output reg         req_commit,
     output reg  [4:0]  req_clear,
     output reg         req_coef,
     output reg  [6:0]  req_bin,
@@ -44,10 +45,10 @@ module cfg_axi #(
     input  wire        active_page,
     input  wire        swap_pending,
     input  wire        swap_target,
-    input  wire [12:0] m00,
-    input  wire [12:0] m01,
-    input  wire [12:0] m10,
-    input  wire [12:0] m11,
+    input  wire [12:0] staged_m00,
+    input  wire [12:0] staged_m01,
+    input  wire [12:0] staged_m10,
+    input  wire [12:0] staged_m11,
     input  wire [15:0] frame_errors,
     input  wire [15:0] sat_forward,
     input  wire [15:0] sat_weight,
@@ -65,6 +66,7 @@ module cfg_axi #(
     localparam [11:0] SWAP_ADDR = 12'h008;
     localparam [11:0] MATRIX0_ADDR = 12'h010;
     localparam [11:0] MATRIX1_ADDR = 12'h014;
+    localparam [11:0] MATRIX_COMMIT_ADDR = 12'h018;
     localparam [11:0] FRAME_ERRORS_ADDR = 12'h020;
     localparam [11:0] SAT_FORWARD_ADDR = 12'h024;
     localparam [11:0] SAT_WEIGHT_ADDR = 12'h028;
@@ -94,7 +96,7 @@ module cfg_axi #(
         input [11:0] address;
         begin
             needs_core = (address == SWAP_ADDR) | (address == MATRIX0_ADDR) | (address == MATRIX1_ADDR)
-                       | is_counter(address) | is_coef(address);
+                       | (address == MATRIX_COMMIT_ADDR) | is_counter(address) | is_coef(address);
         end
     endfunction
 
@@ -169,6 +171,7 @@ module cfg_axi #(
         req_swap <= s_axi_awaddr == SWAP_ADDR;
         req_matrix0 <= s_axi_awaddr == MATRIX0_ADDR;
         req_matrix1 <= s_axi_awaddr == MATRIX1_ADDR;
+        req_commit <= s_axi_awaddr == MATRIX_COMMIT_ADDR;
         req_clear <= {s_axi_awaddr == SAT_MATRIX_ADDR, s_axi_awaddr == SAT_INVERSE_ADDR, s_axi_awaddr == SAT_WEIGHT_ADDR,
                       s_axi_awaddr == SAT_FORWARD_ADDR, s_axi_awaddr == FRAME_ERRORS_ADDR};
         req_coef <= write_coef;
@@ -207,8 +210,9 @@ module cfg_axi #(
             ID_ADDR: read_value = ID_VALUE;
             STATUS_ADDR: read_value = {28'd0, status_reset, swap_target, swap_pending, active_page};
             SWAP_ADDR: read_value = 32'd0;
-            MATRIX0_ADDR: read_value = {3'd0, m01, 3'd0, m00};
-            MATRIX1_ADDR: read_value = {3'd0, m11, 3'd0, m10};
+            MATRIX0_ADDR: read_value = {3'd0, staged_m01, 3'd0, staged_m00};
+            MATRIX1_ADDR: read_value = {3'd0, staged_m11, 3'd0, staged_m10};
+            MATRIX_COMMIT_ADDR: read_value = 32'd0;
             FRAME_ERRORS_ADDR: read_value = {16'd0, frame_errors};
             SAT_FORWARD_ADDR: read_value = {16'd0, sat_forward};
             SAT_WEIGHT_ADDR: read_value = {16'd0, sat_weight};

@@ -10,6 +10,7 @@ module cfg_core (
     input  wire        req_swap,
     input  wire        req_matrix0,
     input  wire        req_matrix1,
+    input  wire        req_commit,
     input  wire [4:0]  req_clear,
     input  wire        req_coef,
     input  wire [6:0]  req_bin,
@@ -39,6 +40,10 @@ module cfg_core (
     output reg  [12:0] wr_re,
     output reg  [12:0] wr_im,
 
+    output reg  [12:0] staged_m00,
+    output reg  [12:0] staged_m01,
+    output reg  [12:0] staged_m10,
+    output reg  [12:0] staged_m11,
     output reg  [12:0] m00,
     output reg  [12:0] m01,
     output reg  [12:0] m10,
@@ -110,9 +115,10 @@ module cfg_core (
         end
     end
 
-    // Matrix registers, identity after a full reset
+    // Staged matrix, identity after a full reset
     wire matrix0_clk;
     wire matrix1_clk;
+    wire commit_clk;
 
     lane_clock_gate u_matrix0_gate (
         .clk(clk),
@@ -130,21 +136,43 @@ module cfg_core (
 
     always @(posedge matrix0_clk) begin
         if (clear_all) begin
-            m00 <= 13'd1024;
-            m01 <= 13'd0;
+            staged_m00 <= 13'd1024;
+            staged_m01 <= 13'd0;
         end else begin
-            m00 <= req_low;
-            m01 <= req_high;
+            staged_m00 <= req_low;
+            staged_m01 <= req_high;
         end
     end
 
     always @(posedge matrix1_clk) begin
         if (clear_all) begin
+            staged_m10 <= 13'd0;
+            staged_m11 <= 13'd1024;
+        end else begin
+            staged_m10 <= req_low;
+            staged_m11 <= req_high;
+        end
+    end
+
+    // Committed matrix, which takes all four staged values at once
+    lane_clock_gate u_commit_gate (
+        .clk(clk),
+        .en(clear_all | (act & req_commit)),
+        .test_en(scan_en),
+        .gclk(commit_clk)
+    );
+
+    always @(posedge commit_clk) begin
+        if (clear_all) begin
+            m00 <= 13'd1024;
+            m01 <= 13'd0;
             m10 <= 13'd0;
             m11 <= 13'd1024;
         end else begin
-            m10 <= req_low;
-            m11 <= req_high;
+            m00 <= staged_m00;
+            m01 <= staged_m01;
+            m10 <= staged_m10;
+            m11 <= staged_m11;
         end
     end
 

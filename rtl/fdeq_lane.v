@@ -111,6 +111,7 @@ module fdeq_lane #(
     wire        req_swap;
     wire        req_matrix0;
     wire        req_matrix1;
+    wire        req_commit;
     wire [4:0]  req_clear;
     wire        req_coef;
     wire [6:0]  req_bin;
@@ -118,6 +119,10 @@ module fdeq_lane #(
     wire [12:0] req_low;
     wire [12:0] req_high;
     wire        flag_clr;
+    wire [12:0] staged_m00;
+    wire [12:0] staged_m01;
+    wire [12:0] staged_m10;
+    wire [12:0] staged_m11;
     wire        cfg_in_reset;
     wire        ack;
     wire        reset_flag;
@@ -345,6 +350,7 @@ module fdeq_lane #(
         .req_swap(req_swap),
         .req_matrix0(req_matrix0),
         .req_matrix1(req_matrix1),
+        .req_commit(req_commit),
         .req_clear(req_clear),
         .req_coef(req_coef),
         .req_bin(req_bin),
@@ -358,10 +364,10 @@ module fdeq_lane #(
         .active_page(active_page),
         .swap_pending(swap_pending),
         .swap_target(swap_target),
-        .m00(m00),
-        .m01(m01),
-        .m10(m10),
-        .m11(m11),
+        .staged_m00(staged_m00),
+        .staged_m01(staged_m01),
+        .staged_m10(staged_m10),
+        .staged_m11(staged_m11),
         .frame_errors(frame_errors),
         .sat_forward(sat_forward),
         .sat_weight(sat_weight),
@@ -378,6 +384,7 @@ module fdeq_lane #(
         .req_swap(req_swap),
         .req_matrix0(req_matrix0),
         .req_matrix1(req_matrix1),
+        .req_commit(req_commit),
         .req_clear(req_clear),
         .req_coef(req_coef),
         .req_bin(req_bin),
@@ -404,6 +411,10 @@ module fdeq_lane #(
         .wr_half(wr_half),
         .wr_re(wr_re),
         .wr_im(wr_im),
+        .staged_m00(staged_m00),
+        .staged_m01(staged_m01),
+        .staged_m10(staged_m10),
+        .staged_m11(staged_m11),
         .m00(m00),
         .m01(m01),
         .m10(m10),
