@@ -24,6 +24,13 @@ COUNTER_MAX = 0xFFFF
 UNITS = ("forward", "weight", "inverse", "matrix")
 IDENTITY = (1024, 0, 0, 1024)
 
+# A block copies the committed matrix at the edge that ends cycle T + 140
+MATRIX_COPY_CYCLE = 140
+
+# A write that needs the core side and waits for no hold, presented in cycle p just after a clk_cfg edge,
+# is accepted at the edge that ends cycle p + 3, and the core acts at the edge that ends cycle p + 4
+ACT_CYCLES = 4
+
 
 def round_half_even(value, shift):
     quotient = value >> shift
@@ -339,6 +346,76 @@ def matrix_words(matrix):
     return (((m01 & 0x1FFF) << 16) | (m00 & 0x1FFF), ((m11 & 0x1FFF) << 16) | (m10 & 0x1FFF))
 
 
+def matrix_values(word):
+    """Split a MATRIX0 or MATRIX1 word into its two signed 13-bit values."""
+    values = []
+    for field in (word & 0x1FFF, (word >> 16) & 0x1FFF):
+        values.append(field - (1 << COEF_BITS) if field >> (COEF_BITS - 1) else field)
+    return tuple(values)
+
+
+def block_takes(act_cycle, start):
+    """Whether a block whose beat 0 is at the port in cycle start takes a commit.
+
+    The core acts on the commit at the clk_core edge that ends act_cycle, and
+    the block copies the committed matrix just before the edge that ends cycle
+    start + MATRIX_COPY_CYCLE, so a commit at that edge reaches the next block.
+    """
+    return act_cycle < start + MATRIX_COPY_CYCLE
+
+
+def acts_across_reset(offset):
+    """Whether a write that needs the core side acts with the core in reset at one edge.
+
+    offset counts clk_core edges from the write's acceptance edge to the edge at
+    which the core is in reset. The core acts at the edge after the acceptance,
+    and a reset from the edge before the acceptance to that one ends the write
+    in SLVERR.
+    """
+    return not -1 <= offset <= 1
+
+
+class MatrixRegisters:
+    """Staged and committed I/Q matrix of the configuration side.
+
+    A commit's time is the cycle that ends with the clk_core edge at which the
+    core acts on it, or None where the testbench alone knows it.
+    """
+
+    def __init__(self):
+        self.staged = list(IDENTITY)
+        self.committed = IDENTITY
+        self.commits = []
+
+    def reset(self, core, cfg):
+        # Clear both copies only while both domains are in reset
+        if core and cfg:
+            self.staged = list(IDENTITY)
+            self.committed = IDENTITY
+            self.commits = []
+
+    def write(self, row, word):
+        self.staged[2 * row:2 * row + 2] = matrix_values(word)
+
+    def read(self, row):
+        return matrix_words(self.staged)[row]
+
+    def commit(self, act_cycle):
+        self.committed = tuple(self.staged)
+        self.commits.append((act_cycle, self.committed))
+
+    def block_matrix(self, start):
+        """Return the matrix that a block starting in cycle start uses, or None if a commit's time is unknown."""
+        matrix = IDENTITY
+        for act_cycle, value in self.commits:
+            if act_cycle is None:
+                return None
+            if not block_takes(act_cycle, start):
+                break
+            matrix = value
+        return matrix
+
+
 def unity_page():
     return [((1024, 0), (0, 0)) for _ in range(N)]
 
@@ -426,6 +503,27 @@ def self_test(trials, seed):
     print(f"framer: {framing.errors} errors, bad blocks {seen_bad}")
     failures += framing.errors != 3 or seen_bad != expected_bad
     failures += framing.blocks[1].samples[OVERLAP - 1] != (0, BEATS - 1)
+
+    # Check the matrix registers: staging, the copy edge and the resets
+    registers = MatrixRegisters()
+    swapped = (0, 1024, 1024, 0)
+    words = matrix_words(swapped)
+    registers.write(0, words[0])
+    registers.write(1, words[1])
+    staged_only = registers.committed == IDENTITY and registers.read(0) == words[0]
+    registers.commit(500)
+    registers.reset(core=True, cfg=False)
+    kept = registers.committed == swapped and registers.read(1) == words[1]
+    at_edge = registers.block_matrix(500 - MATRIX_COPY_CYCLE)
+    after_edge = registers.block_matrix(501 - MATRIX_COPY_CYCLE)
+    registers.reset(core=True, cfg=True)
+    cleared = registers.committed == IDENTITY and registers.read(0) == matrix_words(IDENTITY)[0]
+    outcomes = [acts_across_reset(offset) for offset in range(-2, 4)]
+    print(f"matrix registers: staged only {staged_only}, kept {kept}, block at the copy edge "
+          f"{at_edge}, next {after_edge}, cleared {cleared}, acts with a reset at -2 to 3 {outcomes}")
+    failures += not (staged_only and kept and cleared)
+    failures += at_edge != IDENTITY or after_edge != swapped
+    failures += outcomes != [True, False, False, False, True, True]
 
     if failures:
         print(f"SELF-TEST FAIL ({failures} failures)")

@@ -19,7 +19,18 @@ CASES = os.path.join(ROOT, "tests", "cases")
 PAUSE = 15
 PARAMETER_BASE = 16
 MATRIX_BASE = 32
+FIRST_BASE = 48
 COEF_BASE = 64
+OPEN = 0xFFFF
+
+# Cycles counted for each pause, in which the testbench lets the lane drain before it acts
+DRAIN_CYCLES = 1000
+
+# One-cycle core resets of the reset_pulse run, 0 to 10 cycles after a write is presented
+RESET_TRIALS = 11
+
+# A matrix commit while the stream stands at a pause, rather than at a marker line
+AT_PAUSE = "pause"
 
 # Passes of the counter run's loop, and how far past 0xFFFF each counter must get
 COUNTER_PASSES = 940
@@ -72,15 +83,21 @@ hexadecimal text for ``$readmemh``, one value a line.
        errors, saturation events of bad blocks (four words), coefficient sets,
        matrix sets, first and end line of the loop, passes of the loop (0 for
        none); words 16 to 31: parameters of the run; words 32 to 47: matrix
-       sets (MATRIX0, MATRIX1); from word 64: coefficient sets of 128 words
+       sets (MATRIX0, MATRIX1); words 48 to 63: first listed block of each
+       configuration, or 0xFFFF; from word 64: coefficient sets of 128 words
        (COEF_A[k], COEF_B[k] register values)
 
-A configuration is one pair of active coefficient page and matrix set. A run
-that changes either while blocks flow lists each block under every
-configuration of the run, and the testbench accepts the one that the block
-matches within the timing rules of the specification. Blocks with the same
-expected beats share one set. The framing errors and the events of bad blocks
-are the counter values, so they stop at 0xFFFF.
+A configuration is one pair of active coefficient page and committed matrix. A
+run that changes either while blocks flow lists each block under every
+configuration of the run. The model's matrix registers give the committed
+matrix of each configuration. Where the model knows the cycle in which the core
+acts on a MATRIX_COMMIT write (a write at a marker, or one while the stream is
+stopped), it also gives the first block that takes the new configuration, and
+the testbench requires exactly that block. Otherwise (0xFFFF) the testbench
+accepts the configuration that the block matches within the timing rules of the
+specification. Blocks with the same expected beats share one set. The framing
+errors and the events of bad blocks are the counter values, so they stop at
+0xFFFF.
 
 A run with a loop plays the stream lines up to the loop's end line, then the
 lines from its first line again until it has played them the given number of
@@ -143,6 +160,9 @@ class Case:
         self.loop = None
         self.samples = 0
         self.source = self.uniform(64)
+        self.registers = model.MatrixRegisters()
+        self.page = None
+        self.act_cycles = []
 
     def uniform(self, amplitude):
         def sample(index):
@@ -199,6 +219,51 @@ class Case:
         start, end, passes = self.loop
         order = list(range(start)) + list(range(start, end)) * passes + list(range(end, len(self.lines)))
         return [self.lines[index] for index in order], order
+
+    def cycle_of(self, index):
+        """Return the cycle of a line, with DRAIN_CYCLES for each pause before it."""
+        pauses = sum(line.marker == PAUSE for line in self.lines[:index])
+        return index + DRAIN_CYCLES * pauses
+
+    def start(self, page, matrix):
+        """Take the configuration that the testbench's setup leaves after its reset of both domains."""
+        self.page = page
+        self.registers.reset(core=True, cfg=True)
+
+        # The setup writes no identity set, so that the blocks check the committed reset value
+        if matrix != model.IDENTITY:
+            self.stage(matrix)
+            self.registers.commit(-DRAIN_CYCLES)
+        self.configure(-DRAIN_CYCLES)
+
+    def configure(self, act_cycle):
+        """Add a configuration of the active page and the committed matrix."""
+        self.epochs.append((self.page, self.registers.committed))
+        self.act_cycles.append(act_cycle)
+
+    def stage(self, matrix, rows=(0, 1)):
+        words = model.matrix_words(matrix)
+        for row in rows:
+            self.registers.write(row, words[row])
+
+    def commit(self, when, configure=True):
+        """Commit the staged matrix at a marker line, at the last pause, or (None) in the testbench's own time."""
+        if when == AT_PAUSE:
+            assert self.lines[-1].marker == PAUSE, f"{self.name}: commit at a pause without one"
+            act_cycle = self.cycle_of(len(self.lines) - 1) + DRAIN_CYCLES // 2
+        elif when is None:
+            act_cycle = None
+        else:
+            assert self.lines[when].marker not in (0, PAUSE), f"{self.name}: commit at line {when} without a marker"
+            act_cycle = self.cycle_of(when) + model.ACT_CYCLES
+        self.registers.commit(act_cycle)
+        if configure:
+            self.configure(act_cycle)
+
+    def swap(self, page):
+        """Activate another page, in the testbench's own time."""
+        self.page = page
+        self.configure(None)
 
     def stray(self):
         self.lines.append(model.Line(valid=True, first=self.next_sample(), second=self.next_sample()))
@@ -260,6 +325,32 @@ def check_stream(name, lines):
             assert index % 2 == 0, f"{name}: core reset released on odd line {index}"
 
 
+def first_blocks(case, listed, stream_line):
+    """Place the first listed block of each configuration whose commit cycle the model knows."""
+    assert case.loop is None or all(cycle is not None and cycle < 0 for cycle in case.act_cycles), \
+        f"{case.name}: a timed change in a run with a loop"
+    starts = [case.cycle_of(stream_line[block.start]) for block in listed]
+    firsts = []
+    for act_cycle in case.act_cycles:
+        if act_cycle is None:
+            firsts.append(OPEN)
+            continue
+        taken = [index for index, start in enumerate(starts) if model.block_takes(act_cycle, start)]
+        firsts.append(taken[0] if taken else len(listed))
+    known = [first for first in firsts if first != OPEN]
+    assert known == sorted(known), f"{case.name}: configurations out of order {firsts}"
+
+    # Check that each block's matrix from the registers is that of a configuration the testbench may give it
+    for index, start in enumerate(starts):
+        matrix = case.registers.block_matrix(start)
+        low = max(number for number, first in enumerate(firsts) if first != OPEN and first <= index)
+        high = min([number for number, first in enumerate(firsts) if first != OPEN and first > index]
+                   + [len(firsts)])
+        assert matrix is None or any(case.epochs[number][1] == matrix for number in range(low, high)), \
+            f"{case.name}: block {index} takes {matrix}, outside configurations {low} to {high - 1}"
+    return firsts
+
+
 def build(case):
     """Run the model over a case and return the four files' lines."""
     played, stream_line = case.played()
@@ -279,8 +370,8 @@ def build(case):
     kinds = {}
     for block in framing.blocks:
         block_results = []
-        for number, (page, matrix) in enumerate(case.epochs):
-            key = (tuple(block.samples), number, block.bad)
+        for page, matrix in case.epochs:
+            key = (tuple(block.samples), id(page), matrix, block.bad)
             if key not in results:
                 results[key] = model.process_block(block.samples, page, matrix, block.bad)
             result = results[key]
@@ -304,6 +395,8 @@ def build(case):
             word = (expect_sets[beats] << 80) | (stream_line[block.start] << 64) | counts_word(counts)
             block_lines.append(f"{word:024x}")
 
+    firsts = first_blocks(case, listed, stream_line)
+
     config = [0] * COEF_BASE
     loop = case.loop or (0, 0, 0)
     header = [len(case.lines), len(listed), len(case.epochs), min(framing.errors, model.COUNTER_MAX),
@@ -311,9 +404,11 @@ def build(case):
     config[:len(header)] = header
     assert len(case.parameters) <= MATRIX_BASE - PARAMETER_BASE
     config[PARAMETER_BASE:PARAMETER_BASE + len(case.parameters)] = case.parameters
-    assert len(case.matrices) <= (COEF_BASE - MATRIX_BASE) // 2
+    assert len(case.matrices) <= (FIRST_BASE - MATRIX_BASE) // 2
     for number, matrix in enumerate(case.matrices):
         config[MATRIX_BASE + 2 * number:MATRIX_BASE + 2 * number + 2] = model.matrix_words(matrix)
+    assert len(firsts) <= COEF_BASE - FIRST_BASE
+    config[FIRST_BASE:FIRST_BASE + len(firsts)] = firsts
     for page in case.coef_sets:
         for a, b in page:
             config.append(model.coefficient_word(a))
@@ -322,8 +417,10 @@ def build(case):
     assert len(case.lines) <= STREAM_DEPTH and len(block_lines) <= BLOCK_DEPTH
     assert len(expect_lines) <= EXPECT_DEPTH and len(config) <= CONFIG_DEPTH
 
+    placed = ", ".join(f"{number}:{first}" for number, first in enumerate(firsts) if first != OPEN and number)
     summary = (f"{case.name}: {len(played)} lines played, {len(listed)} blocks, "
-               f"{len(framing.blocks) - len(listed)} bad, {len(case.epochs)} configurations, "
+               f"{len(framing.blocks) - len(listed)} bad, {len(case.epochs)} configurations"
+               f"{f' (first blocks {placed})' if placed else ''}, "
                f"{framing.errors} framing errors, events {totals[0]}")
     files = {
         "stream": [f"{line_word(line):010x}" for line in case.lines],
@@ -341,7 +438,7 @@ def workload():
     other = skew_page(case.random, -2.0, 0.8, 0.1)
     case.coef_sets = [page, other]
     case.matrices = [(1000, 45, -30, 1012)]
-    case.epochs = [(page, case.matrices[0])]
+    case.start(page, case.matrices[0])
     case.idle(8)
     case.blocks(80)
     case.idle(8)
@@ -367,12 +464,14 @@ def pairing():
     assert all(any(page[k][1]) for page in (special_only, everywhere, mirror_only) for k in special)
     case.coef_sets = [special_only, everywhere, mirror_only]
     case.matrices = [model.IDENTITY]
-    case.epochs = [(page, model.IDENTITY) for page in case.coef_sets]
+    case.start(special_only, model.IDENTITY)
     case.idle(8)
     case.blocks(8)
     case.pause()
+    case.swap(everywhere)
     case.blocks(8)
     case.pause()
+    case.swap(mirror_only)
     case.blocks(8)
     return case
 
@@ -386,7 +485,7 @@ def load_reset():
     loaded = skew_page(case.random, 2.5, 0.85, 0.15)
     case.coef_sets = [committed, initial, loaded]
     case.matrices = [(1010, -20, 25, 1000)]
-    case.epochs = [(committed, case.matrices[0]), (loaded, case.matrices[0])]
+    case.start(committed, case.matrices[0])
 
     # Start the shadow load at marker 1 and reset the core in mid-block
     case.idle(8)
@@ -401,6 +500,7 @@ def load_reset():
     case.blocks(14)
     case.idle(40)
     case.pause()
+    case.swap(loaded)
     case.blocks(6)
     return case
 
@@ -418,18 +518,21 @@ def swap():
     first_a = with_bins(first, source, bins[:1])
     second_b = with_bins(second, source, bins[1:2])
     first_ac = with_bins(first_a, source, bins[2:])
-    case.epochs = [(second, matrix), (first_a, matrix), (second_b, matrix), (first_ac, matrix)]
+    case.start(second, matrix)
 
     # Swap during idle frames at marker 1, and on a block's last beat at marker 2
     case.idle(8)
     case.blocks(6)
     case.idle(3 * model.FRAME)
     case.mark(len(case.lines) - 2, 1)
+    case.swap(first_a)
     case.idle(3 * model.FRAME + 1)
     starts = case.blocks(16)
     case.mark(starts[3] + model.BEATS - 1, 2)
+    case.swap(second_b)
     case.idle(40)
     case.pause()
+    case.swap(first_ac)
     case.blocks(6)
     return case
 
@@ -442,7 +545,7 @@ def core_reset():
     other = skew_page(case.random, -1.0, 0.8, 0.1)
     case.coef_sets = [page, other]
     case.matrices = [(1000, 30, -25, 1010), (990, -35, -25, 1010)]
-    case.epochs = [(page, matrix) for matrix in case.matrices]
+    case.start(page, case.matrices[0])
 
     # Put one stray beat in an idle frame
     case.idle(8)
@@ -460,6 +563,10 @@ def core_reset():
     while len(case.lines) < start + model.BEATS:
         case.stray()
     case.mark(release, 1)
+
+    # Stage MATRIX0 in the first clk_cfg cycle after the reset and commit it once the core takes writes again
+    case.stage(case.matrices[1], rows=(0,))
+    case.commit(None)
     case.idle(start + model.FRAME - len(case.lines))
     case.blocks(6)
 
@@ -492,8 +599,11 @@ def reset_pulse():
     bins = (0, 5, 11, model.QUARTER, 21, 27, model.HALF, 40, 3 * model.QUARTER, 57, 63)
     case.parameters = list(bins)
     case.coef_sets = [committed, shadow, source]
-    case.matrices = [(1000, 20, -20, 1000), (1030, -40, 10, 980)]
-    case.epochs = [(committed, case.matrices[0]), (with_bins(shadow, source, bins), case.matrices[1])]
+    first = (1000, 20, -20, 1000)
+    final = (1030, -40, 10, 980)
+    trial_sets = ((985, 55, -45, 1020), (1040, -15, 35, 990))
+    case.matrices = [first, final, *trial_sets]
+    case.start(committed, first)
 
     # Drain, reset the core so that the model starts from zero history, and pause for the trials
     case.idle(8)
@@ -503,6 +613,30 @@ def reset_pulse():
     case.reset(1)
     case.idle(4)
     case.pause()
+
+    # Commit the two trial sets in turn, each with a core reset, and send one block after each
+    for delay in range(RESET_TRIALS):
+        case.stage(trial_sets[delay % 2])
+
+        # The reset reaches the core at the edge that ends cycle p + delay + 2, delay - 1 edges after the acceptance
+        acted = model.acts_across_reset(delay - 1)
+        if acted:
+            case.commit(AT_PAUSE)
+
+        # Start from the zero history that the trial's core reset leaves
+        case.reset(1)
+        case.block()
+        case.pause()
+
+        # Repeat a commit that ended in SLVERR
+        if not acted:
+            case.commit(AT_PAUSE)
+
+    # Commit the final matrix and swap the page after the swap trials
+    case.stage(final)
+    case.commit(AT_PAUSE, configure=False)
+    case.swap(with_bins(shadow, source, bins))
+    case.reset(1)
     case.blocks(6)
     return case
 
@@ -515,10 +649,14 @@ def cfg_reset():
     case.parameters = [11]
     case.coef_sets = [page, other, source]
     case.matrices = [(1000, 30, -25, 1010), (1000, 30, 60, 970)]
-    case.epochs = [(page, matrix) for matrix in case.matrices]
+    case.start(page, case.matrices[0])
     case.idle(8)
     starts = case.blocks(30)
+
+    # Stage MATRIX1 in the first clk_cfg cycle after the reset and commit it after its response
     case.mark(starts[10] + 6, 1)
+    case.stage(case.matrices[1], rows=(1,))
+    case.commit(None)
     case.mark(starts[20] + 6, 2)
     case.idle(8)
     return case
@@ -531,7 +669,7 @@ def axi_order():
     bin_number = 9
     case.coef_sets = sets
     case.matrices = [(2900, 300, -200, 2800), (1000, 25, -25, 1000)]
-    case.epochs = [(sets[0], case.matrices[0]), (with_bins(sets[1], sets[3], [bin_number]), case.matrices[1])]
+    case.start(sets[0], case.matrices[0])
     case.idle(8)
     case.blocks(4)
     case.idle(10)
@@ -539,6 +677,13 @@ def axi_order():
     case.idle(40)
     case.pause()
     pause_line = len(case.lines) - 1
+
+    # Commit the new matrix first, then stage values that must not reach the output
+    case.stage(case.matrices[1])
+    case.commit(AT_PAUSE, configure=False)
+    for row, word in ((0, 0x0ABC_0123), (0, 0xFFFF_FFFF), (1, 0x0123_0456), (1, 0x0321_0654)):
+        case.registers.write(row, word)
+    case.swap(with_bins(sets[1], sets[3], [bin_number]))
     case.reset(1)
     case.idle(4)
     case.blocks(4)
@@ -570,7 +715,7 @@ def saturation():
     other = skew_page(case.random, 0.0, 1.0, 0.1)
     case.coef_sets = [page, other]
     case.matrices = [(4000, -3000, 2500, 4095)]
-    case.epochs = [(page, case.matrices[0])]
+    case.start(page, case.matrices[0])
     case.idle(8)
     case.blocks(24)
     case.idle(8)
@@ -585,7 +730,7 @@ def framing():
     other = skew_page(case.random, 0.0, 0.8, 0.12)
     case.coef_sets = [page, other]
     case.matrices = [(1000, 25, -25, 1000)]
-    case.epochs = [(page, case.matrices[0])]
+    case.start(page, case.matrices[0])
 
     # Ignore beats before the first block start
     case.idle(6)
@@ -634,21 +779,36 @@ def matrix():
     page = skew_page(case.random, 1.0, 0.85, 0.15)
     other = skew_page(case.random, -1.5, 0.85, 0.15)
     case.coef_sets = [page, other]
-    first = (1000, 30, -25, 1010)
-    changed_i = (880, -120, -25, 1010)
-    changed_both = (880, -120, 140, 900)
+    swapped = (0, 1024, 1024, 0)
     final = (1100, 60, 90, 1150)
-    case.matrices = [first, changed_i, changed_both, final]
-    case.epochs = [(page, first), (page, changed_i), (page, changed_both),
-                   (other, changed_both), (other, final)]
-
-    # Change MATRIX0, MATRIX1 and the page in mid-traffic, then the matrix with the stream stopped
+    case.matrices = [model.IDENTITY, swapped, final]
+    case.start(page, model.IDENTITY)
     case.idle(8)
     starts = case.blocks(48)
-    for marker, block in ((1, 8), (2, 22), (3, 36)):
-        case.mark(starts[block] + 2, marker)
+
+    # Stage MATRIX0 and then MATRIX1 while blocks flow, with five blocks between
+    case.mark(starts[8] + 2, 1)
+    case.stage(swapped, rows=(0,))
+    case.mark(starts[13] + 2, 2)
+    case.stage(swapped, rows=(1,))
+
+    # Commit so that the core acts at the edge at which block 18 copies the matrix, which block 19 is the first to take
+    commit_line = starts[18] + model.MATRIX_COPY_CYCLE - model.ACT_CYCLES
+    case.mark(commit_line, 3)
+    case.commit(commit_line)
+
+    # Commit again with nothing staged, which changes nothing
+    case.mark(starts[28] + 2, 4)
+    case.commit(starts[28] + 2, configure=False)
+    assert case.registers.committed == swapped
+
+    # Swap the page while blocks flow, then commit the final matrix with the stream stopped
+    case.mark(starts[36] + 2, 5)
+    case.swap(other)
     case.idle(40)
     case.pause()
+    case.stage(final)
+    case.commit(AT_PAUSE)
     case.blocks(6)
     return case
 
@@ -661,7 +821,7 @@ def counters():
     other = skew_page(case.random, 0.0, 1.0, 0.1)
     case.coef_sets = [page, other]
     case.matrices = [(4095, 4095, 4095, -4096)]
-    case.epochs = [(page, case.matrices[0])]
+    case.start(page, case.matrices[0])
 
     # A corner turned by -90 degrees every 16 samples clamps about 20 forward transform results a block, random data about 4
     def staircase(index):

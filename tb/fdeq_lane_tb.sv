@@ -16,13 +16,17 @@ module fdeq_lane_tb;
   localparam int PRINT_LIMIT = 30;
   localparam int NEVER = 1 << 30;
   localparam int RESET_TRIALS = 11;
+  localparam int ACCEPT_CYCLES = 4;
+  localparam int COPY_CYCLE = 140;
 
   // Case file layout
   localparam int PAUSE = 15;
   localparam int PARAMETER_BASE = 16;
   localparam int MATRIX_BASE = 32;
+  localparam int FIRST_BASE = 48;
   localparam int COEF_BASE = 64;
   localparam int WORDS_PER_SET = 128;
+  localparam int OPEN = 16'hFFFF;
 
   // Register map
   localparam logic [11:0] ID = 12'h000;
@@ -30,11 +34,14 @@ module fdeq_lane_tb;
   localparam logic [11:0] SWAP = 12'h008;
   localparam logic [11:0] MATRIX0 = 12'h010;
   localparam logic [11:0] MATRIX1 = 12'h014;
+  localparam logic [11:0] MATRIX_COMMIT = 12'h018;
   localparam logic [11:0] FRAME_ERRORS = 12'h020;
   localparam logic [11:0] SAT_FORWARD = 12'h024;
   localparam logic [11:0] COEF = 12'h800;
   localparam logic [31:0] ID_VALUE = 32'h4644_5131;
   localparam logic [31:0] MATRIX_MASK = 32'h1FFF_1FFF;
+  localparam logic [31:0] IDENTITY_ROW0 = 32'h0000_0400;
+  localparam logic [31:0] IDENTITY_ROW1 = 32'h0400_0000;
   localparam logic [31:0] CORE_RESET_BIT = 32'h8;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -157,6 +164,7 @@ module fdeq_lane_tb;
   int current_epoch = 0;
   int change_accept [0:15];
   int change_response [0:15];
+  logic [11:0] change_address [0:15];
   bit collecting = 1'b0;
   bit unexpected = 1'b0;
   int beat_count = 0;
@@ -256,8 +264,12 @@ module fdeq_lane_tb;
     return config_words[COEF_BASE + WORDS_PER_SET * set + index];
   endfunction
 
+  function automatic int first_block(input int epoch);
+    return int'(config_words[FIRST_BASE + epoch][15:0]);
+  endfunction
+
   function automatic bit needs_core(input logic [11:0] address);
-    return address == SWAP || address == MATRIX0 || address == MATRIX1
+    return address == SWAP || address == MATRIX0 || address == MATRIX1 || address == MATRIX_COMMIT
         || (address >= FRAME_ERRORS && address <= 12'h030 && address[1:0] == 2'b00)
         || (address >= COEF && address < COEF + 12'h200 && address[1:0] == 2'b00);
   endfunction
@@ -284,32 +296,51 @@ module fdeq_lane_tb;
   endfunction
 
   // Decide which configurations a block may use
-  function automatic bit may_advance();
+  // The case gives the first block of a configuration where the model knows when the commit acts. A commit
+  // that only the bench timed reaches exactly the blocks that start after cycle A - 140, where A is the
+  // cycle that its acceptance edge starts, and a page swap may reach a block within a window.
+  function automatic bit may_advance(input int block);
     int epoch = current_epoch + 1;
-    return epoch < epoch_count && output_start >= change_accept[epoch];
+    if (epoch >= epoch_count) return 1'b0;
+    if (first_block(epoch) != OPEN) return block >= first_block(epoch);
+    if (change_accept[epoch] == NEVER) return 1'b0;
+    if (change_address[epoch] == MATRIX_COMMIT) return block_cycle[block] > change_accept[epoch] - COPY_CYCLE;
+    return output_start >= change_accept[epoch];
   endfunction
 
   function automatic bit must_advance(input int block);
     int epoch = current_epoch + 1;
-    return epoch < epoch_count && change_response[epoch] != NEVER
+    if (epoch >= epoch_count) return 1'b0;
+    if (first_block(epoch) != OPEN || change_address[epoch] == MATRIX_COMMIT) return may_advance(block);
+    return change_response[epoch] != NEVER
         && (block_cycle[block] > change_response[epoch]
             || output_start >= change_response[epoch] + SETTLE_CYCLES);
+  endfunction
+
+  // Pass over a configuration that no block uses, because the one after it starts at this block
+  function automatic void skip_unused(input int block);
+    while (current_epoch + 2 < epoch_count && first_block(current_epoch + 2) != OPEN
+           && block >= first_block(current_epoch + 2)) begin
+      current_epoch++;
+    end
   endfunction
 
   // Accept a complete block under the old or the new configuration
   function automatic void finish_block();
     int epoch = -1;
-    bit required = must_advance(next_block);
+    bit required;
+    skip_unused(next_block);
+    required = must_advance(next_block);
     if (!required && beats_match(next_block, current_epoch, BEATS)) begin
       epoch = current_epoch;
-    end else if (may_advance() && beats_match(next_block, current_epoch + 1, BEATS)) begin
+    end else if (may_advance(next_block) && beats_match(next_block, current_epoch + 1, BEATS)) begin
       epoch = current_epoch + 1;
     end else begin
       report_mismatch(next_block, required ? current_epoch + 1 : current_epoch, BEATS);
     end
     if (epoch > current_epoch) begin
-      $display("block %0d (stream line %0d) leaves at cycle %0d under configuration %0d, written at cycle %0d",
-               next_block, start_line(next_block), output_start, epoch, change_accept[epoch]);
+      $display("block %0d (stream line %0d, start cycle %0d) leaves at cycle %0d under configuration %0d, accepted at cycle %0d",
+               next_block, start_line(next_block), block_cycle[next_block], output_start, epoch, change_accept[epoch]);
     end
     if (epoch >= 0) begin
       current_epoch = epoch;
@@ -325,15 +356,18 @@ module fdeq_lane_tb;
   // Drop the blocks that a core reset flushed, checking the beats that left before it
   function automatic void flush_blocks();
     if (collecting && !unexpected) begin
+      skip_unused(next_block);
       if (!beats_match(next_block, current_epoch, beat_count)
-          && !(may_advance() && beats_match(next_block, current_epoch + 1, beat_count))) begin
+          && !(may_advance(next_block) && beats_match(next_block, current_epoch + 1, beat_count))) begin
         report_mismatch(next_block, current_epoch, beat_count);
       end
       next_block++;
       blocks_dropped++;
     end
     collecting = 1'b0;
-    while (next_block < blocks_played && block_cycle[next_block] < cycle - 1) begin
+
+    // Keep a block that starts in the first cycle after the reset, since rst_core_n was low in cycle - 3
+    while (next_block < blocks_played && block_cycle[next_block] < cycle - 3) begin
       next_block++;
       blocks_dropped++;
     end
@@ -487,6 +521,7 @@ module fdeq_lane_tb;
     write_accept_cycle = cycle + 1;
     if (write_epoch > 0 && change_accept[write_epoch] == NEVER) begin
       change_accept[write_epoch] = write_accept_cycle;
+      change_address[write_epoch] = write_address;
     end
     to_drive_point();
     s_axi_awvalid = 1'b0;
@@ -569,6 +604,11 @@ module fdeq_lane_tb;
         report_error($sformatf("write to %h: response %0d", address, write_response));
         break;
       end
+
+      // Forget the acceptance of a write that did not act
+      if (epoch > 0) begin
+        change_accept[epoch] = NEVER;
+      end
       slverr_count++;
     end
   endtask
@@ -620,16 +660,22 @@ module fdeq_lane_tb;
     wait_status(32'(page), 32'h3);
   endtask
 
+  task automatic stage_matrix(input int set);
+    write_register(MATRIX0, matrix_word(set, 0), 0);
+    write_register(MATRIX1, matrix_word(set, 1), 0);
+  endtask
+
+  // Stage both rows and commit them; only the commit changes the configuration
   task automatic write_matrix(input int set, input int epoch);
-    write_register(MATRIX0, matrix_word(set, 0), epoch);
-    write_register(MATRIX1, matrix_word(set, 1), epoch);
+    stage_matrix(set);
+    write_register(MATRIX_COMMIT, 32'h0, epoch);
   endtask
 
   task automatic coef_bin_write(input int set, input int bin);
     write_register(COEF + 12'(8 * bin), coef_word(set, 2 * bin), 0);
   endtask
 
-  // Reset both domains, check the cleared state, put set 0 in page 1 (active), set 1 in page 0 and matrix set 0
+  // Reset both domains, check the cleared state, put set 0 in page 1 (active), set 1 in page 0 and commit matrix set 0
   task automatic setup_lane();
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
@@ -640,8 +686,9 @@ module fdeq_lane_tb;
     to_drive_point();
     read_expect(ID, ID_VALUE, '1);
     read_expect(STATUS, 32'h0, 32'hFFFF_FFF7);
-    read_expect(MATRIX0, 32'h0000_0400, '1);
-    read_expect(MATRIX1, 32'h0400_0000, '1);
+    read_expect(MATRIX0, IDENTITY_ROW0, '1);
+    read_expect(MATRIX1, IDENTITY_ROW1, '1);
+    read_expect(MATRIX_COMMIT, 32'h0, '1);
     for (int unit = 0; unit < 5; unit++) begin
       read_expect(FRAME_ERRORS + 12'(4 * unit), 32'h0, '1);
     end
@@ -649,7 +696,11 @@ module fdeq_lane_tb;
     load_page(0);
     swap_page(1, 0);
     load_page(1);
-    write_matrix(0, 0);
+
+    // Leave an identity set to the reset value, so that the first blocks check the committed reset value
+    if (matrix_word(0, 0) != IDENTITY_ROW0 || matrix_word(0, 1) != IDENTITY_ROW1) begin
+      write_matrix(0, 0);
+    end
   endtask
 
   // Play the stream, one line a cycle, with even lines at clk_cfg rising edges
@@ -871,11 +922,14 @@ module fdeq_lane_tb;
       play_stream();
     join_none
 
-    // Access the lane in the first clk_cfg cycle after the core reset
+    // Access the lane in the first clk_cfg cycle after the core reset, and commit the staged row after it
     wait_marker(1);
     fork
       axi_read(ID);
-      write_register(MATRIX0, matrix_word(1, 0), 1);
+      begin
+        write_register(MATRIX0, matrix_word(1, 0), 0);
+        write_register(MATRIX_COMMIT, 32'h0, 1);
+      end
     join
     if (read_data !== ID_VALUE || read_response !== OKAY) begin
       report_error($sformatf("ID read after the core reset: %h, response %0d", read_data, read_response));
@@ -885,16 +939,23 @@ module fdeq_lane_tb;
     repeat (60) @(negedge clk_core);
     to_drive_point();
     read_expect(FRAME_ERRORS, parameter_word(0), '1);
+    read_expect(MATRIX0, matrix_word(1, 0), MATRIX_MASK);
     read_expect(MATRIX1, matrix_word(0, 1), MATRIX_MASK);
     wait_status(32'hD, 32'hF);
     clear_core_reset_flag();
   endtask
 
   // Pulse rst_core_n for one clk_core cycle some cycles after a write is presented, before or after its acceptance
-  task automatic reset_trial(input logic [11:0] address, input logic [31:0] data, input int delay);
+  // The core is in reset at the edge that starts cycle presented + delay + 3, and the edge numbers count
+  // from the acceptance edge. The core acts at edge 1, so a reset at edge -1, 0 or 1 must end in SLVERR and
+  // any other in OKAY.
+  task automatic reset_trial(input logic [11:0] address, input logic [31:0] data, input int delay,
+                             input int epoch);
     int presented = cycle;
+    int reset_edge;
+    logic [1:0] expected;
     fork
-      axi_write(address, data, 0, 4'hF);
+      axi_write(address, data, epoch, 4'hF);
       begin
         repeat (delay) @(negedge clk_core);
         rst_core_n = 1'b0;
@@ -903,12 +964,21 @@ module fdeq_lane_tb;
       end
     join
     to_drive_point();
-    $display("write to %h accepted %0d cycles after it was presented, one-cycle core reset after %0d: %s",
-             address, write_accept_cycle - presented, delay,
+    reset_edge = presented + delay + 3 - write_accept_cycle;
+    expected = (reset_edge >= -1 && reset_edge <= 1) ? SLVERR : OKAY;
+    $display("write to %h accepted %0d cycles after it was presented, core in reset at edge %0d of the acceptance: %s",
+             address, write_accept_cycle - presented, reset_edge,
              write_response == OKAY ? "OKAY" : write_response == SLVERR ? "SLVERR" : "other");
-    if (write_response != OKAY && write_response != SLVERR) begin
-      report_error($sformatf("write to %h with a core reset %0d cycles after it: response %0d",
-                             address, delay, write_response));
+    if (write_response !== expected) begin
+      report_error($sformatf("write to %h with the core in reset at edge %0d of its acceptance: response %0d, expected %0d",
+                             address, reset_edge, write_response, expected));
+    end
+
+    // Record the write's configuration only if it acted
+    if (epoch > 0 && write_response == OKAY) begin
+      change_response[epoch] = write_response_cycle;
+    end else if (epoch > 0) begin
+      change_accept[epoch] = NEVER;
     end
   endtask
 
@@ -916,6 +986,7 @@ module fdeq_lane_tb;
     logic [31:0] value;
     logic [31:0] previous;
     logic [31:0] page;
+    bit acted;
     fork
       play_stream();
     join_none
@@ -928,18 +999,18 @@ module fdeq_lane_tb;
 
     // Coefficient writes into shadow page 0, repeated after SLVERR
     for (int delay = 0; delay < RESET_TRIALS; delay++) begin
-      reset_trial(COEF + 12'(8 * parameter_word(delay)), coef_word(2, 2 * parameter_word(delay)), delay);
+      reset_trial(COEF + 12'(8 * parameter_word(delay)), coef_word(2, 2 * parameter_word(delay)), delay, 0);
       if (write_response == SLVERR) begin
         coef_bin_write(2, parameter_word(delay));
       end
       clear_core_reset_flag();
     end
 
-    // Matrix writes; a write that ends in SLVERR has not acted, and a different value must then stay
+    // Staging writes of MATRIX0; a write that ends in SLVERR has not acted, and a different value must then stay
     previous = matrix_word(0, 0);
     for (int delay = 0; delay < RESET_TRIALS; delay++) begin
       value = {3'd0, 13'(1024 - 3 * delay), 3'd0, 13'(100 * delay + 7)};
-      reset_trial(MATRIX0, value, delay);
+      reset_trial(MATRIX0, value, delay, 0);
       if (write_response == OKAY) begin
         read_expect(MATRIX0, value, MATRIX_MASK);
       end else begin
@@ -953,11 +1024,30 @@ module fdeq_lane_tb;
       clear_core_reset_flag();
     end
 
-    // Page swaps; a swap that ends in SLVERR has not acted, and a swap back must then stay
+    // Commits of the two trial sets in turn, with one block after each to show whether it acted
+    // A commit that ended in SLVERR must leave the old matrix on that block, and is repeated after it.
+    for (int delay = 0; delay < RESET_TRIALS; delay++) begin
+      stage_matrix(2 + delay % 2);
+      reset_trial(MATRIX_COMMIT, 32'h0, delay, delay + 1);
+      acted = write_response == OKAY;
+      clear_core_reset_flag();
+      resume_stream();
+      wait_pause();
+      drain();
+      if (!acted) begin
+        write_register(MATRIX_COMMIT, 32'h0, delay + 1);
+      end
+      clear_core_reset_flag();
+    end
+
+    // Page swaps; SLVERR must leave active_page, swap_pending and swap_target, and OKAY must change the page
     for (int delay = 0; delay < RESET_TRIALS; delay++) begin
       axi_read(STATUS);
       page = read_data & 32'h1;
-      reset_trial(SWAP, page ^ 32'h1, delay);
+      if ((read_data & 32'h7) !== (page | (page << 2))) begin
+        report_error($sformatf("STATUS %h before the swap trial", read_data));
+      end
+      reset_trial(SWAP, page ^ 32'h1, delay, 0);
       if (write_response == OKAY) begin
         page = page ^ 32'h1;
       end else begin
@@ -965,13 +1055,13 @@ module fdeq_lane_tb;
         write_register(SWAP, page, 0);
       end
       repeat (16) to_drive_point();
-      read_expect(STATUS, page, 32'h3);
+      read_expect(STATUS, page | (page << 2), 32'h7);
       clear_core_reset_flag();
     end
 
     // Set the final configuration and check it on the stream
     write_matrix(1, 0);
-    swap_page(0, 1);
+    swap_page(0, RESET_TRIALS + 1);
     resume_stream();
   endtask
 
@@ -980,12 +1070,15 @@ module fdeq_lane_tb;
       play_stream();
     join_none
 
-    // Reset the clk_cfg domain and access it in the first cycle after
+    // Reset the clk_cfg domain, access it in the first cycle after and commit the staged row
     wait_marker(1);
     cfg_reset_pulse(3);
     fork
       axi_read(MATRIX0);
-      write_register(MATRIX1, matrix_word(1, 1), 1);
+      begin
+        write_register(MATRIX1, matrix_word(1, 1), 0);
+        write_register(MATRIX_COMMIT, 32'h0, 1);
+      end
     join
     if ((read_data & MATRIX_MASK) !== matrix_word(0, 0) || read_response !== OKAY) begin
       report_error($sformatf("MATRIX0 read after the clk_cfg reset: %h, response %0d", read_data, read_response));
@@ -1023,9 +1116,13 @@ module fdeq_lane_tb;
     end
     clear_counters(parameter_word(1));
 
+    // Commit the new matrix first, so that the staging writes below must leave the output alone
+    write_matrix(1, 0);
+
     // Read the identification, write-only and unmapped addresses
     read_expect(ID, ID_VALUE, '1);
     read_expect(SWAP, 32'h0, '1);
+    read_expect(MATRIX_COMMIT, 32'h0, '1);
     read_expect(COEF, 32'h0, '1);
     read_expect(COEF + 12'h1FC, 32'h0, '1);
     expect_slverr(12'h00C);
@@ -1035,7 +1132,7 @@ module fdeq_lane_tb;
     expect_slverr(12'hFFC);
 
     // Read and write MATRIX0 in the same cycle
-    old_value = matrix_word(0, 0);
+    old_value = matrix_word(1, 0);
     fork
       axi_read(MATRIX0);
       axi_write(MATRIX0, 32'h0ABC_0123, 0, 4'hF);
@@ -1063,6 +1160,12 @@ module fdeq_lane_tb;
     end
     read_expect(MATRIX1, 32'h0321_0654, '1);
 
+    // Commit with a partial strobe, which must fail and leave the committed matrix
+    axi_write(MATRIX_COMMIT, 32'h0, 0, 4'h7);
+    if (write_response !== SLVERR) begin
+      report_error($sformatf("MATRIX_COMMIT write with wstrb 7: response %0d", write_response));
+    end
+
     // Swap to the active page, which changes nothing
     write_register(SWAP, 32'h1, 0);
     read_expect(STATUS, 32'h5, 32'hF);
@@ -1086,7 +1189,6 @@ module fdeq_lane_tb;
     // Write one coefficient twice; the second value must land
     coef_bin_write(2, parameter_word(0));
     coef_bin_write(3, parameter_word(0));
-    write_matrix(1, 0);
     swap_page(0, 1);
     resume_stream();
   endtask
@@ -1110,24 +1212,49 @@ module fdeq_lane_tb;
   endtask
 
   task automatic run_matrix();
+    int presented;
     fork
       play_stream();
     join_none
 
-    // Change MATRIX0, MATRIX1 and the page while blocks flow
+    // Stage MATRIX0 while blocks flow; reads show it, and the output keeps the committed matrix
     wait_marker(1);
-    write_register(MATRIX0, matrix_word(1, 0), 1);
-    wait_marker(2);
-    write_register(MATRIX1, matrix_word(2, 1), 2);
-    wait_marker(3);
-    write_register(SWAP, 32'h0, 3);
+    write_register(MATRIX0, matrix_word(1, 0), 0);
+    read_expect(MATRIX0, matrix_word(1, 0), '1);
+    read_expect(MATRIX1, matrix_word(0, 1), '1);
 
-    // Change both with the stream stopped
+    // Stage MATRIX1
+    wait_marker(2);
+    write_register(MATRIX1, matrix_word(1, 1), 0);
+    read_expect(MATRIX0, matrix_word(1, 0), '1);
+    read_expect(MATRIX1, matrix_word(1, 1), '1);
+
+    // Commit so that the core acts at the edge at which a block copies the matrix
+    wait_marker(3);
+    presented = cycle;
+    write_register(MATRIX_COMMIT, 32'h0, 1);
+    if (write_accept_cycle != presented + ACCEPT_CYCLES) begin
+      report_error($sformatf("commit presented at cycle %0d accepted at cycle %0d, not %0d cycles later",
+                             presented, write_accept_cycle, ACCEPT_CYCLES));
+    end
+
+    // Commit with nothing staged, which changes nothing
+    wait_marker(4);
+    write_register(MATRIX_COMMIT, 32'h0, 0);
+    read_expect(MATRIX0, matrix_word(1, 0), '1);
+    read_expect(MATRIX1, matrix_word(1, 1), '1);
+
+    // Swap the page while blocks flow
+    wait_marker(5);
+    write_register(SWAP, 32'h0, 2);
+
+    // Stage and commit a matrix with the stream stopped
     wait_pause();
     drain();
-    write_matrix(3, 4);
-    read_expect(MATRIX0, matrix_word(3, 0), '1);
-    read_expect(MATRIX1, matrix_word(3, 1), '1);
+    stage_matrix(2);
+    read_expect(MATRIX0, matrix_word(2, 0), '1);
+    read_expect(MATRIX1, matrix_word(2, 1), '1);
+    write_register(MATRIX_COMMIT, 32'h0, 3);
     resume_stream();
   endtask
 
@@ -1155,6 +1282,7 @@ module fdeq_lane_tb;
     for (int epoch = 0; epoch < 16; epoch++) begin
       change_accept[epoch] = NEVER;
       change_response[epoch] = NEVER;
+      change_address[epoch] = ID;
     end
     for (int unit = 0; unit < 4; unit++) begin
       event_totals[unit] = 0;
