@@ -141,6 +141,12 @@ $(BUILD)/6_final_small.png: $(BUILD)/6_final.odb
 	$(call layout_step,6_final_small_picture,QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(BUILD)/6_final.def \
 	  PICTURE_PNG=$@ PICTURE_WIDTH=800 $(OPENROAD) -exit -no_splash $(LAYOUT_FLOW)/picture.tcl)
 
+# Crossing paths between the two clocks, each corner in a session of its own
+.PHONY: report-crossings
+report-crossings: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	$(call layout_step,crossings_slow,$(LAYOUT_ENV) CROSSING_CORNER=slow $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/crossings.tcl)
+	$(call layout_step,crossings_fast,$(LAYOUT_ENV) CROSSING_CORNER=fast $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/crossings.tcl)
+
 # Hand-off views: each Liberty model comes from a session with its corner
 # alone, and from the SDC without set_driving_cell, which names the slow library
 HANDOFF := $(BUILD)/handoff
