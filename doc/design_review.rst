@@ -163,8 +163,9 @@ the design as it then stood, and run r07 records the outcome.
        the outcome of a reset at the response edge.
      - ``+test=reset_pulse`` pulses ``rst_core_n`` 0 to 10 cycles after a SWAP
        write and checks STATUS after each response. A copy of the design with
-       the action one edge later failed this run, with a SWAP at a delay of 4
-       answered SLVERR and applied (run r07).
+       the action one edge later failed this run: a SWAP with the core in
+       reset at the third edge after its acceptance was answered SLVERR and
+       applied (run r07).
    * - DR-13
      - MATRIX0 and MATRIX1 acted at once. Changing rows (1,0) and (0,1) to
        (0,1) and (1,0) while samples flow left both rows at (0,1) between the

@@ -90,3 +90,19 @@ placed cell area, macros included, in um2.
      - 0
      - 0
      - 8,224
+   * - r07 r06 layout timed with 30 ps port skew
+     - crossing report only
+     - +147.8 (crossings)
+     -
+     - -14.9 (crossings, 84 endpoints)
+     - 0
+     - 0
+     - 8,224
+   * - r07 matrix commit, skew in the SDC
+     - sign-off, SIGNOFF PASS
+     - +22.0 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 8,309
