@@ -373,8 +373,12 @@ Not checked or open
 ===================
 
 - The project's own equivalence job on the cloned placement again gives no
-  answer (``eq_clone`` in ``signoff/pending``). Sign-off's ``equiv`` and
-  ``rtl`` checks pass on the final netlist with the copies.
+  answer (``eq_clone`` in ``signoff/pending``). Four more settings were tried
+  on this layout: registers allowed to settle, a named reset with another
+  rule for the power-up of registers that no reset sets, and both of these against the
+  uncloned netlist of global placement in place of the RTL. None gave an
+  answer within its budget (``tools/logs/eq_clone.txt``). Sign-off's
+  ``equiv`` and ``rtl`` checks pass on the final netlist with the copies.
 - The four surviving mutants are the same as in r06 and stay without a test,
   since no output shows them.
 - The skew limit is checked at the top only by the top's own clock sign-off.
