@@ -1,8 +1,12 @@
 # fdeq_lane ECO
 
 # Aims of the repair, in ps, and the fill to put back
+#
+# Hold under 6 ps counts as a miss, because flat timing at the top can read
+# hold inside the lane up to 6 ps worse than the lane's own timing does.
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 10
+set eco_hold_floor 6
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
@@ -31,7 +35,7 @@ proc eco_misses {} {
     if {$setup < 0} {
       lappend misses [format "setup at %s %.1f ps" $corner $setup]
     }
-    if {$hold < 0} {
+    if {$hold < $::eco_hold_floor} {
       lappend misses [format "hold at %s %.1f ps" $corner $hold]
     }
   }
@@ -49,7 +53,7 @@ set misses [eco_misses]
 # Pass the database through unchanged when nothing misses
 set eco_changed [expr {[llength $misses] > 0}]
 if {!$eco_changed} {
-  puts "eco: nothing to repair on $parasitics_source: setup, hold, slew, capacitance and fanout are met; the routed database passes through unchanged"
+  puts "eco: nothing to repair on $parasitics_source: setup, hold with $eco_hold_floor ps, slew, capacitance and fanout are met; the routed database passes through unchanged"
   return
 }
 puts "eco: to repair on $parasitics_source: [join $misses {, }]"
