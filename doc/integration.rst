@@ -93,8 +93,8 @@ lane's own sign-off on top of the 30 ps.
      - shift through the 16 scan chains, ``scan_en`` high
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. Hold is
-also checked at the fast corner, where the signed-off lane keeps 5.7 ps of
-hold slack and 22.0 ps of setup slack at the slow corner (run r07). A flat
+also checked at the fast corner, where the signed-off lane keeps 11.3 ps of
+hold slack and 22.0 ps of setup slack at the slow corner (run r08). A flat
 timing run of the top can read hold inside a block a few ps worse than the
 block alone, so time the lane flat with its SPEF before you rely on that
 margin.
@@ -165,7 +165,7 @@ the figures near the macros pessimistic.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (run r07)
+   * - Figure (run r08)
      - ``VDD``
      - ``VSS``
    * - Static IR drop of the lane, from the middle of its M9 straps

@@ -106,3 +106,11 @@ placed cell area, macros included, in um2.
      - 0
      - 0
      - 8,309
+   * - r08 ECO hold floor of 6 ps
+     - sign-off, SIGNOFF PASS
+     - +22.0 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0
+     - 0
+     - 8,362

@@ -12,7 +12,7 @@ outline that abuts its sister lanes to the north and south.
 ![Routed lane, west edge on the left](doc/images/fdeq_lane_layout.png)
 
 The picture is drawn by `flow/picture.tcl` from the final DEF of the run in
-`runs/r07_port_skew_and_matrix_commit.rst`.
+`runs/r08_hold_floor.rst`.
 
 ## Targets and results
 
@@ -20,22 +20,22 @@ Every figure comes from the run that the last column names (records in `runs/`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock `clk_core` | 888.89 ps at SS, 0.63 V, 100 C | setup slack +22.0 ps (SS), hold +5.7 ps (FF), TNS 0, in both modes | r07 |
-| Clock `clk_cfg` | `clk_core` / 2, tree within 30 ps of `clk_core` at the crossing registers | 12.4 ps apart at SS, 0.6 ps at FF | r07 |
-| Port skew allowance | crossings timed with up to 30 ps between the clock ports, either way | crossing hold +6.3 ps (FF), setup +114.1 ps (SS) with the 30 ps | r07 |
-| Throughput | 1.5 samples per cycle at N = 64 | 1.5053 | r07, bench `+test=workload` |
-| Latency | constant, at most 184 cycles | 144 cycles in every run, spread 0 | r07 |
-| Weighting slice | at most 9 register stages | 6 | r07 |
-| Stage balance | slowest minus fastest arithmetic stage under 177.8 ps | 120.5 ps routed (107.6 ps placed in r02) | r07, r02 |
-| Outline | 6:1, east-west | die 306.18 x 51.03 um (6.000:1) | r07 |
-| Starting utilization | 52% | 52.2% at the floorplan, 56.4% routed | r07 |
+| Clock `clk_core` | 888.89 ps at SS, 0.63 V, 100 C | setup slack +22.0 ps (SS), hold +11.3 ps (FF), TNS 0, in both modes | r08 |
+| Clock `clk_cfg` | `clk_core` / 2, tree within 30 ps of `clk_core` at the crossing registers | 12.4 ps apart at SS, 0.6 ps at FF | r08 |
+| Port skew allowance | crossings timed with up to 30 ps between the clock ports, either way | crossing hold +29.8 ps (FF), setup +114.1 ps (SS) with the 30 ps | r08 |
+| Throughput | 1.5 samples per cycle at N = 64 | 1.5053 | r08, bench `+test=workload` |
+| Latency | constant, at most 184 cycles | 144 cycles in every run, spread 0 | r08 |
+| Weighting slice | at most 9 register stages | 6 | r08 |
+| Stage balance | slowest minus fastest arithmetic stage under 177.8 ps | 120.5 ps routed (107.6 ps placed in r02) | r08, r02 |
+| Outline | 6:1, east-west | die 306.18 x 51.03 um (6.000:1) | r08 |
+| Starting utilization | 52% | 52.2% at the floorplan, 56.8% routed | r08 |
 | Pins | sample input and AXI4-Lite west, output east, none north or south | 161 west, 58 east | r07, `make check-floorplan` |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | r07 |
-| Static IR drop | 2% per rail | VDD 1.77%, VSS 1.54% | r07 |
-| SLVT share | at most 28% of cells | 0% | r07 |
-| Size | about 52,000 cells plus 8 macros | 44,393 placed cells plus 8 macros (38,295 synthesized) | r07 |
-| Coverage | 90% of lines and branches | 100% and 100% | r07 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r07 |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | r08 |
+| Static IR drop | 2% per rail | VDD 1.77%, VSS 1.54% | r08 |
+| SLVT share | at most 28% of cells | 0% | r08 |
+| Size | about 52,000 cells plus 8 macros | 45,076 placed cells plus 8 macros (38,295 synthesized) | r08 |
+| Coverage | 90% of lines and branches | 100% and 100% | r08 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r08 |
 | Register clones | from placed timing, equivalence, table with slack | 17 registers, 23 copies; sign-off equivalence passes, the project's own equivalence job gives no answer | r07 |
 
 The macros are the kit's `fakeregfile` register files, which have a typical
@@ -46,13 +46,13 @@ plus the specified 3.0 mW (64x64) or 2.0 mW (32x46).
 ## Status
 
 The lane is signed off: the whole sign-off run in both modes at SS, TT and FF
-ends in SIGNOFF PASS with 28 checks passed
-(`runs/r07_port_skew_and_matrix_commit.rst`), and the project's own checks pass
-but one. The equivalence job of the project's own on
+ends in SIGNOFF PASS with 28 checks passed (`runs/r08_hold_floor.rst`), and
+the project's own checks pass but one. The equivalence job of the project's own on
 the cloned placement gives no answer, so that item stands open in
 `signoff/pending` with its evidence; sign-off's own equivalence and RTL checks
 pass on the final netlist with the clones. Hold at the fast corner closes with
-5.7 ps, which leaves little for a flat top (see `doc/integration.rst`). The
+11.3 ps, which leaves room for the few ps that flat timing at the top can take
+(see `doc/integration.rst`). The
 top must deliver `clk_cfg` and `clk_core` within 30 ps of each other at the
 lane's ports (`doc/interface.rst`).
 
