@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned 52,000 cells at N = 64, with room for synthesis settings
+# planned about 52,000 placed cells at N = 64, with room for synthesis settings
 cells = 104000
 
 [limits]
@@ -87,3 +87,9 @@ max = 184
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline fixed at RTL freeze: die 306.18 x 51.03 um, 6:1, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 15624.0
+max = 15624.8
