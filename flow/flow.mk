@@ -92,7 +92,8 @@ LAYOUT_FINAL := $(LAYOUT_FLOW)/stages/final.tcl $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/
 cts: $(BUILD)/3_cts.odb
 route: $(BUILD)/4_route.odb
 eco: $(BUILD)/5_eco.odb
-final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD)/6_final_small.png
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD)/6_final_small.png \
+  $(BUILD)/6_final_units.png
 
 $(STAMPS)/3_cts.stamp: $(STAMPS)/$(PRE_CTS_STAGE).stamp FORCE
 	@scripts/stamp.sh $@ $< $(LAYOUT_SDC) $(BACKEND_LIBRARY) $(LAYOUT_CTS) --value "PRE_CTS_STAGE=$(PRE_CTS_STAGE)"
@@ -104,7 +105,8 @@ $(STAMPS)/5_eco.stamp: $(STAMPS)/4_route.stamp FORCE
 	@scripts/stamp.sh $@ $< $(LAYOUT_ECO)
 
 $(STAMPS)/6_final.stamp: $(STAMPS)/5_eco.stamp FORCE
-	@scripts/stamp.sh $@ $< $(LAYOUT_FINAL) $(LAYOUT_FLOW)/stages/gds.py $(LAYOUT_FLOW)/picture.tcl
+	@scripts/stamp.sh $@ $< $(LAYOUT_FINAL) $(LAYOUT_FLOW)/stages/gds.py $(LAYOUT_FLOW)/picture.tcl \
+  $(LAYOUT_FLOW)/unit_picture.py
 
 $(BUILD)/3_cts.odb: $(STAMPS)/3_cts.stamp $(BUILD)/$(PRE_CTS_STAGE).odb
 	$(call layout_step,3_cts,$(BACKEND_ENV) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/cts.tcl)
@@ -141,11 +143,21 @@ $(BUILD)/6_final_small.png: $(BUILD)/6_final.odb
 	$(call layout_step,6_final_small_picture,QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(BUILD)/6_final.def \
 	  PICTURE_PNG=$@ PICTURE_WIDTH=800 $(OPENROAD) -exit -no_splash $(LAYOUT_FLOW)/picture.tcl)
 
+# Draw the final layout with its macros named and its cells coloured by unit
+$(BUILD)/6_final_units.png: $(BUILD)/6_final.odb $(BUILD)/6_final.def
+	$(call layout_step,6_final_units_picture,klayout -zz -r $(LAYOUT_FLOW)/unit_picture.py \
+	  -rd def_file=$(BUILD)/6_final.def -rd png_file=$@ -rd "lef_files=$(KIT_LEFS)" -rd width=1600)
+
 # Crossing paths between the two clocks, each corner in a session of its own
 .PHONY: report-crossings
 report-crossings: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	$(call layout_step,crossings_slow,$(LAYOUT_ENV) CROSSING_CORNER=slow $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/crossings.tcl)
 	$(call layout_step,crossings_fast,$(LAYOUT_ENV) CROSSING_CORNER=fast $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/crossings.tcl)
+
+# Hold buffers of the final layout by stage and endpoint class
+.PHONY: report-hold
+report-hold: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	$(call layout_step,hold_buffers,$(LAYOUT_ENV) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/hold_buffers.tcl)
 
 # Hand-off views: each Liberty model comes from a session with its corner
 # alone, and from the SDC without set_driving_cell, which names the slow library
@@ -157,6 +169,24 @@ handoff: $(HANDOFF)/$(LAYOUT_DESIGN).gds $(HANDOFF)/$(LAYOUT_DESIGN).lef $(HANDO
   $(HANDOFF)/$(LAYOUT_DESIGN)_ff.lib $(HANDOFF)/$(LAYOUT_DESIGN).spef $(HANDOFF)/$(LAYOUT_DESIGN).v \
   $(HANDOFF)/$(LAYOUT_DESIGN).func.sdc $(HANDOFF)/$(LAYOUT_DESIGN).shift.sdc
 	@ls -l $(HANDOFF)
+	python3 scripts/view_summary.py $(VIEW_SUMMARY_ARGS) --lef $(HANDOFF)/$(LAYOUT_DESIGN).lef \
+	  --report $(BUILD)/reports/views.txt
+
+# Read the LEF and Liberty as the top will, with the outline frozen in the plan
+VIEW_SUMMARY_ARGS = --lib SS=$(HANDOFF)/$(LAYOUT_DESIGN)_ss.lib --lib FF=$(HANDOFF)/$(LAYOUT_DESIGN)_ff.lib \
+  --width 306.18 --height 51.03
+
+# Show that the view summary fails on an outline that is not the frozen one
+.PHONY: check-views-selftest
+check-views-selftest: handoff
+	@mkdir -p $(BUILD)/checks/selftest/views
+	sed 's/SIZE 306.18 BY 51.03/SIZE 306.18 BY 52.02/' $(HANDOFF)/$(LAYOUT_DESIGN).lef > $(BUILD)/checks/selftest/views/wrong_outline.lef
+	@if python3 scripts/view_summary.py $(VIEW_SUMMARY_ARGS) --lef $(BUILD)/checks/selftest/views/wrong_outline.lef \
+	  --report $(BUILD)/checks/selftest/views/views.txt; then \
+	    echo "views: the summary passed a LEF with the wrong outline"; exit 1; \
+	else \
+	    echo "views: the summary failed on the wrong outline, as it must"; \
+	fi
 
 $(HANDOFF)/$(LAYOUT_DESIGN).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
