@@ -8,7 +8,9 @@ module fdeq_lane_tb;
   localparam int BLOCK_DEPTH = 2048;
   localparam int EXPECT_DEPTH = 16384;
   localparam int CONFIG_DEPTH = 1024;
-  localparam int BEATS = 24;
+  localparam int N = 64;
+  localparam int BEATS = (N - 16) / 2;
+  localparam int BLOCK_PERIOD = N / 2;
   localparam int LATENCY_LIMIT = 184;
   localparam int SETTLE_CYCLES = 256;
   localparam int WATCHDOG_CYCLES = 60000;
@@ -171,8 +173,8 @@ module fdeq_lane_tb;
   int output_start = 0;
   logic [39:0] received [0:BEATS-1];
   int latency = -1;
-  int first_output = -1;
-  int last_output = -1;
+  int first_block_output = -1;
+  int last_block_output = -1;
   int output_samples = 0;
   int event_totals [0:3];
   int frame_error_offset = 0;
@@ -428,16 +430,16 @@ module fdeq_lane_tb;
         end
       end
       start_block();
+      if (first_block_output < 0) begin
+        first_block_output = cycle;
+      end
+      last_block_output = cycle;
     end else if (out_block_start !== 1'b0) begin
       report_error("out_block_start is unknown");
     end else if (!collecting) begin
       report_error("valid output beat outside a block");
       return;
     end
-    if (first_output < 0) begin
-      first_output = cycle;
-    end
-    last_output = cycle;
     output_samples += 2;
     if (beat_count < BEATS) begin
       received[beat_count] = beat;
@@ -789,6 +791,25 @@ module fdeq_lane_tb;
     end
   endtask
 
+  // Measure the output rate over whole block periods, up to one period after the last block start
+  // The error is printed past the print limit, because it sums up the whole run.
+  function automatic void check_throughput();
+    int span;
+    if (first_block_output < 0) begin
+      report_error("no output block to measure the throughput on");
+      return;
+    end
+    span = last_block_output + BLOCK_PERIOD - first_block_output;
+    $display("FIGURE samples_per_cycle %0.4f", real'(output_samples) / real'(span));
+
+    // Compare with 2(N-16)/N samples per cycle in integers
+    if (output_samples * N < 2 * (N - 16) * span) begin
+      errors++;
+      $display("ERROR at cycle %0d: %0d samples in %0d cycles from cycle %0d, fewer than %0.1f samples per cycle",
+               cycle, output_samples, span, first_block_output, real'(2 * (N - 16)) / real'(N));
+    end
+  endfunction
+
   // Drain, compare the counters, print the figures and the verdict
   task automatic finish_run();
     wait (stream_done);
@@ -808,10 +829,7 @@ module fdeq_lane_tb;
       $display("FIGURE latency_cycles %0d", latency);
     end
     if (test_name == "workload") begin
-      $display("FIGURE samples_per_cycle %0.4f", real'(output_samples) / real'(last_output - first_output));
-      if (real'(output_samples) < 1.5 * real'(last_output - first_output)) begin
-        report_error("fewer than 1.5 samples per cycle");
-      end
+      check_throughput();
     end
     if (errors == 0) begin
       $display("BENCH PASS");
