@@ -10,8 +10,9 @@ discards the overlap and applies a real 2x2 I/Q matrix. Corrected samples leave
 on the east edge at a constant latency. The module DSP stacks 96 identical
 lanes, 48 per polarization.
 
-The lane is hardened flat on ASAP7 at 1.125 GHz. It holds about 52,000 cells
-and eight SRAM macros. The data path runs on ``clk_core``, and only the
+The lane is hardened flat on ASAP7 at 1.125 GHz, with eight SRAM macros. It
+was planned at about 52,000 placed cells, and the signed-off layout holds
+45,076 placed cells besides the macros (38,295 from synthesis, run r09). The data path runs on ``clk_core``, and only the
 AXI4-Lite slave runs on ``clk_cfg``.
 
 This plan is the lane's specification, with its floorplan and clocking. The
@@ -27,6 +28,14 @@ and every test. The values 32 and 128 are legal for trial synthesis, which
 checks their size and timing. Throughput is 2(N-16)/N samples per cycle, which
 is 1.5 at N = 64. The macro depths fit N = 128. The arithmetic definitions
 and the cycle counts below are written for N = 64.
+
+N stays 64 after the trial synthesis of run r01. N = 128 synthesized to 58,184
+cells, and its transforms take 76 cycles each in place of 41, which puts the
+latency well over the limit of 184 cycles. N = 32 synthesized to 32,151 cells
+and gives only 1.0 sample per cycle. N = 64 is the one legal size that meets
+both the throughput of 1.5 samples per cycle and the latency limit. The
+52,000 cells of the plan are an estimate made before any RTL. The lane is
+neither padded toward it nor cut to fit it, so the measured count stands.
 
 
 Stream contract
@@ -568,7 +577,9 @@ The core is sized for 52% utilization, cells and macros together, from the
 first synthesis with its flip-flops counted as scan flip-flops. The die is a
 6:1 rectangle with its long axis east to west, and the core is derived inside
 it with margins of 2.16 um (40 sites) east and west and 1.08 um (4 rows) north
-and south. Rows are 0.27 um high. The outline is frozen from these figures.
+and south. Rows are 0.27 um high. The outline was frozen from these figures at
+RTL freeze, and the specification's limits hold the die area to 15,624.4 um²
+from then on.
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +600,7 @@ and south. Rows are 0.27 um high. The outline is frozen from these figures.
    * - Die height rounded up to whole rows
      - 51.03 um (189 rows)
    * - Die
-     - 306.18 x 51.03 um
+     - 306.18 x 51.03 um (15,624.4 um²)
    * - Core
      - 301.86 x 48.87 um (181 rows)
    * - Utilization at the floorplan with the current netlist, taps included
