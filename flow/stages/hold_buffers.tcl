@@ -32,9 +32,10 @@ proc hold_buffer {inst} {
   return [regexp {^hold[0-9]+$} [$inst getName]]
 }
 
-# Give the loads below a hold buffer, through the hold buffers under it
+# Give the loads below a hold buffer, through the hold buffers under it, and the output ports it reaches
 proc hold_leaves {inst} {
   set leaves {}
+  set ports {}
   set buffers [list $inst]
   set pending [list $inst]
   while {[llength $pending] > 0} {
@@ -42,6 +43,9 @@ proc hold_leaves {inst} {
     set net [[hold_output $current] getNet]
     if {$net eq "NULL"} {
       continue
+    }
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
     }
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
@@ -56,7 +60,7 @@ proc hold_leaves {inst} {
       }
     }
   }
-  return [list $leaves $buffers]
+  return [list $leaves $buffers $ports]
 }
 
 # Class a load pin by the endpoint that its shortest path reaches
@@ -134,7 +138,7 @@ foreach inst [$block getInsts] {
 set report_file $report_dir/hold_buffers.txt
 set report [open $report_file w]
 puts $report "# Hold buffers of 6_final, by the stage that added them and the class of their endpoints"
-puts $report "# class: macro (register file input), scan (SI), crossing (clk_core to clk_cfg or back), data"
+puts $report "# class: macro (register file input), scan (SI), crossing (clk_core to clk_cfg or back), port (output), data"
 set counts [dict create]
 set endpoint_counts [dict create]
 set driver_trees [dict create]
@@ -142,14 +146,17 @@ set slack_trees [dict create]
 set slack_buffers [dict create]
 set tree_rows {}
 foreach root $trees {
-  lassign [hold_leaves $root] leaves buffers
+  lassign [hold_leaves $root] leaves buffers ports
   set classes {}
+  if {[llength $ports] > 0} {
+    lappend classes port
+  }
   foreach leaf $leaves {
     lappend classes [hold_class $leaf]
   }
   set classes [lsort -unique $classes]
   set class [join $classes +]
-  foreach leaf $leaves {
+  foreach leaf [concat $leaves $ports] {
     dict incr endpoint_counts $class
   }
   foreach buffer $buffers {
@@ -157,6 +164,12 @@ foreach root $trees {
     dict incr counts "$stage $class"
   }
   set worst_slack 1e9
+  foreach port $ports {
+    set slack [get_property [get_ports $port] slack_min]
+    if {[string is double -strict $slack]} {
+      set worst_slack [expr {min($worst_slack, $slack)}]
+    }
+  }
   foreach leaf $leaves {
     set pin [sta::find_pin "[[$leaf getInst] getName]/[[$leaf getMTerm] getName]"]
     set slack [get_property $pin slack_min]
