@@ -35,6 +35,12 @@ EQ = python3 tools/equivalence.py --top $(TOP) --parameter N=$(N) --rtl $(RTL_FI
 	--hold scan_en=0 --remove-port scan_out --threads $(THREADS) --wall $(EQ_WALL)
 EQ_WALL ?= 1800
 
+# Cloned against uncloned netlist: Yosys and ABC, since eqcheck gave no answer on this step
+CLONE_EQ_TOOL_FILES := tools/clone_equivalence.py tools/equivalence.py tools/tools.mk models/ICGx1_ASAP7_75t_L.v
+CLONE_EQ = python3 tools/clone_equivalence.py --top $(TOP) $(addprefix --macro-lib ,$(MACRO_LIBS)) \
+	--model models/ICGx1_ASAP7_75t_L.v --threads 4 --limit $(CLONE_EQ_WALL)
+CLONE_EQ_WALL ?= 1200
+
 # Router: laypnr takes OpenROAD's command line and Tcl
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
 
@@ -49,4 +55,6 @@ tools-check:
 	eqcheck --version
 	verilator --version
 	openroad -version
+	yosys -V
+	yosys-abc -q version
 	signoff help > /dev/null
