@@ -12,7 +12,7 @@ LATENCY_LIMIT := 184
 SLICE_FIRST := ^u_bin_store\.(low_address|high_address|bank_read)\[
 SLICE_LAST := ^u_bin_weight\.y_(lo|hi)\[
 
-.PHONY: clone eq-clone check-own check-own-selftest
+.PHONY: clone eq-clone eq-clone-selftest check-own check-own-selftest
 .PHONY: check-scan check-xprop check-slvt check-stages check-slice check-latency
 .PHONY: check-scan-selftest check-xprop-selftest check-slvt-selftest check-stages-selftest
 .PHONY: check-slice-selftest check-latency-selftest
@@ -32,16 +32,21 @@ $(BUILD)/2_2_clone.odb: $(STAMPS)/2_2_clone.stamp $(BUILD)/2_place.odb
 $(BUILD)/2_2_clone.def $(CLONED_NETLIST) $(BUILD)/reports/clones.txt: $(BUILD)/2_2_clone.odb
 	@test -f $@
 
-# Prove the cloned netlist equal to the RTL
+# Prove the cloned netlist equal to the uncloned one, which eq proves equal to the RTL
 CLONE_EQ_DIR := $(CHECKS_DIR)/eq/clone
 
-eq-clone: $(CLONE_EQ_DIR)/PASS
+eq-clone: $(EQ_DIR)/placed/PASS $(CLONE_EQ_DIR)/PASS
 
-$(CLONE_EQ_DIR)/inputs.stamp: $(CLONED_NETLIST) FORCE
-	@scripts/stamp.sh $@ $(CLONED_NETLIST) $(RTL_FILES) $(EQ_TOOL_FILES) --value "N=$(N)"
+$(CLONE_EQ_DIR)/inputs.stamp: $(PLACED_NETLIST) $(CLONED_NETLIST) FORCE
+	@scripts/stamp.sh $@ $(PLACED_NETLIST) $(CLONED_NETLIST) $(CLONE_EQ_TOOL_FILES)
 
 $(CLONE_EQ_DIR)/PASS: $(CLONE_EQ_DIR)/inputs.stamp
-	$(EQ) --netlist $(CLONED_NETLIST) --stages $(SYNTH_DIR)/stages --work $(@D)
+	$(CLONE_EQ) --uncloned $(PLACED_NETLIST) --cloned $(CLONED_NETLIST) --work $(@D)
+
+# Move one copy's D pin to its scan input, which the proof must find
+eq-clone-selftest: $(PLACED_NETLIST) $(CLONED_NETLIST)
+	$(CLONE_EQ) --uncloned $(PLACED_NETLIST) --cloned $(CLONED_NETLIST) \
+	  --work $(CHECKS_DIR)/selftest/eq-clone --self-test move
 
 # Check the final layout once it exists, else the cloned placement
 CHECK_STAGE ?= $(if $(wildcard $(BUILD)/6_final.odb),6_final,2_2_clone)
@@ -141,7 +146,7 @@ check-latency-selftest:
 
 # Run every check, or every self-test, and count them
 OWN_CHECKS := eq-clone check-scan check-xprop check-slvt check-stages check-slice check-latency
-OWN_SELFTESTS := $(addsuffix -selftest,$(filter check-%,$(OWN_CHECKS)))
+OWN_SELFTESTS := eq-clone-selftest $(addsuffix -selftest,$(filter check-%,$(OWN_CHECKS)))
 
 check-own check-own-selftest:
 	@passed=0; \
