@@ -1,6 +1,7 @@
 # fdeq_lane sign-off configuration
 
-include = "signoff/fdeq_lane.limits.toml"
+# The cloned registers come from the layout's clone stage
+include = ["signoff/fdeq_lane.limits.toml", "signoff/fdeq_lane.retimed.toml"]
 design = "design.json"
 
 # clk_cfg is clk_core divided by two at the top, with rising edges aligned
@@ -67,11 +68,7 @@ sources.VSS = [
     ["M9", 291.090, 25.395], ["M9", 299.090, 25.395],
 ]
 
-# The layout's clone stage copies these registers from placed timing; the
-# register check against the RTL cannot pair the copies, so what they feed
-# rests on its random runs. The equiv check proves the final netlist, copies
-# included, equal to the synthesized one.
-[[retimed]]
-registers = ["unit_reset_n", "u_fwd_fft.stage*.control.swap_line*", "u_fwd_fft.stage*.control.u_phase.phase*",
-             "u_inv_fft.stage*.control.swap_line*", "u_inv_fft.stage*.control.u_phase.phase*"]
-reason = "cloned by the layout from placed timing (flow/fdeq_lane/clone.tcl); the copies share their original's data, clock and scan connections"
+# The clone stage writes the list of cloned registers; the committed copy must equal it
+[[rebuilt]]
+committed = "signoff/fdeq_lane.retimed.toml"
+built = "build/fdeq_lane/reports/retimed.toml"
