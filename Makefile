@@ -94,9 +94,11 @@ check-floorplan: $(PLACED_DEF)
 check-floorplan-selftest:
 	$(FLOORPLAN_CHECK) --self-test
 
-# Build to GDS from a clean checkout and run every check
+# Build to GDS from a clean checkout and run every check; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-own
 
 # Run the CI sequence; coverage joined the checks at RTL freeze
