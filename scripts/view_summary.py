@@ -209,7 +209,7 @@ def main():
                          f"(period {period:.2f} less {external:.0f} ps outside)")
             if referred > share:
                 problems.append(f"{corner}: {label} {referred:.1f} ps at {name} exceeds {share:.1f} ps")
-        lines.append(f"{corner} inputs without a setup arc (unread): {' '.join(unrelated) or 'none'}")
+        lines.append(f"{corner} inputs without a setup arc: {' '.join(unrelated) or 'none'}")
 
     # Write the report and the verdict
     with open(arguments.report, "w") as report:
