@@ -94,10 +94,16 @@ lane's own sign-off on top of the 30 ps.
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. Hold is
 also checked at the fast corner, where the signed-off lane keeps 11.3 ps of
-hold slack and 22.0 ps of setup slack at the slow corner (run r08). A flat
+hold slack and 22.0 ps of setup slack at the slow corner (run r09). A flat
 timing run of the top can read hold inside a block a few ps worse than the
 block alone, so time the lane flat with its SPEF before you rely on that
 margin.
+
+Both SDC files source the sign-off command's SDC helper
+(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which refers each port
+budget to the mean clock arrival at the lane's port registers. Your timing
+setup must provide that procedure, or replace each call with the mean
+arrival that your clock tree gives the lane.
 
 
 Resets
@@ -117,6 +123,37 @@ Port budgets
 Each delay is the time outside the lane, counted from the mean clock arrival
 at the lane's port registers. The minimum delay is 0 ps for every port. Every
 input is driven by a ``BUFx2_ASAP7_75t_L``, and every output drives 4 fF.
+
+The Liberty models give setup and clock-to-output times from the clock ports,
+so they include the lane's clock insertion delay. The view summary of
+``make handoff`` (``build/fdeq_lane/reports/views.txt``) refers the largest
+of each to the clock at the registers and compares it with what the budget
+leaves inside the lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Largest value, run r09
+     - SS
+     - FF
+     - Left inside the lane
+   * - ``in_*`` and ``rst_core_n`` setup
+     - 252.3 ps
+     - 146.4 ps
+     - 443.9 ps
+   * - ``out_*`` clock to output
+     - 449.9 ps
+     - 307.4 ps
+     - 533.9 ps
+   * - ``s_axi_*`` setup
+     - 554.9 ps
+     - 309.7 ps
+     - 977.8 ps
+   * - ``s_axi_*`` clock to output
+     - 667.3 ps
+     - 305.6 ps
+     - 977.8 ps
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +202,7 @@ the figures near the macros pessimistic.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (run r08)
+   * - Figure (run r09)
      - ``VDD``
      - ``VSS``
    * - Static IR drop of the lane, from the middle of its M9 straps
@@ -175,16 +212,22 @@ the figures near the macros pessimistic.
      - 0.23%
      - 0.46%
 
-The lane's power in the functional workload is 90.8 mW at the typical corner,
-69.6 mW of it in the eight register files as counted above. If your top feeds
-the M9 straps anywhere other than near their middles, rerun the lane's drop
-with your feed points (``[power]`` in ``signoff/fdeq_lane.toml``).
+The lane's power in the functional workload is 90.9 mW at the typical corner
+(run r09), 69.6 mW of it in the eight register files as counted above. If
+your top feeds the M9 straps anywhere other than near their middles, rerun
+the lane's drop with your feed points (``[power]`` in ``signoff/fdeq_lane.toml``).
 
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+``make signoff`` and then ``make handoff`` build every view from a clean
+checkout into ``build/fdeq_lane/handoff/``, with the file names
+``fdeq_lane.gds``, ``fdeq_lane.lef``, ``fdeq_lane_ss.lib``,
+``fdeq_lane_ff.lib``, ``fdeq_lane.v``, ``fdeq_lane.spef``,
+``fdeq_lane.func.sdc`` and ``fdeq_lane.shift.sdc``. The GDS, netlist and SPEF
+are not kept in the repository. Each Liberty model is written in a session
+with its corner alone, on the extracted wires of the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +285,15 @@ a fixed schedule.
      - 164
      - 144
 
-The measured figure is the testbench's ``FIGURE latency_cycles``, the same in
-every run, and it equals the schedule in the plan. The plan's figure dates from
-before the RTL, whose transforms take fewer cycles than planned.
+The measured figure is the testbench's ``FIGURE latency_cycles``: the
+``clk_core`` cycles from the input beat with ``in_block_start`` to the output
+beat with ``out_block_start`` of the same block. The bench fails a run in
+which two blocks differ, and sign-off runs it on the RTL and on the final
+netlist. ``make check-latency`` runs the bench on the RTL and reads the figure
+of every run (run r09). It equals the
+schedule in the plan. The plan's figure dates from before the RTL, whose
+transforms take fewer cycles than planned.
+
+Throughput is one block of 48 new samples every 32 cycles, 1.5 samples per
+cycle. The workload run measures it from the first output block start to one
+block period after the last, and reads exactly 1.5000 (run r09).

@@ -12,8 +12,9 @@ lanes, 48 per polarization.
 
 The lane is hardened flat on ASAP7 at 1.125 GHz, with eight SRAM macros. It
 was planned at about 52,000 placed cells, and the signed-off layout holds
-45,076 placed cells besides the macros (38,295 from synthesis, run r09). The data path runs on ``clk_core``, and only the
-AXI4-Lite slave runs on ``clk_cfg``.
+45,076 placed cells besides the macros (38,295 from synthesis, run r09).
+The data path runs on ``clk_core``, and only the AXI4-Lite slave runs on
+``clk_cfg``.
 
 This plan is the lane's specification, with its floorplan and clocking. The
 ports, the stream rules and the registers are specified in the interface
