@@ -114,3 +114,11 @@ placed cell area, macros included, in um2.
      - 0
      - 0
      - 8,362
+   * - r09 clean checkout, release 1.0
+     - sign-off, SIGNOFF PASS
+     - +22.0 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0
+     - 0
+     - 8,362

@@ -1,6 +1,6 @@
 name,figure,value
 fdeq_lane,bench_latency_cycles,144
-fdeq_lane,bench_samples_per_cycle,1.5053
+fdeq_lane,bench_samples_per_cycle,1.5
 fdeq_lane,cell_area_um2,6946.03
 fdeq_lane,core_area_um2,14751.9
 fdeq_lane,die_area_um2,15624.4
