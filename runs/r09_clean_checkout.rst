@@ -1,6 +1,6 @@
-==============================================
+===============================================
 r09 Sign-off from a clean checkout, release 1.0
-==============================================
+===============================================
 
 This run rebuilt the lane from a fresh clone of commit 7d9988a with an empty
 ``build/`` and ran the whole sign-off with the project's own checks. The
