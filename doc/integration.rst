@@ -99,7 +99,7 @@ timing run of the top can read hold inside a block a few ps worse than the
 block alone, so time the lane flat with its SPEF before you rely on that
 margin.
 
-Both SDC files source the sign-off command's SDC helper
+Both SDC files source the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which refers each port
 budget to the mean clock arrival at the lane's port registers. Your timing
 setup must provide that procedure, or replace each call with the mean
