@@ -223,3 +223,16 @@ $(HANDOFF)/$(LAYOUT_DESIGN)_ff.lib: $(STAMPS)/views.stamp $(BUILD)/6_final.odb $
 	@mkdir -p $(@D)
 	$(call layout_step,views_ff,$(LAYOUT_ENV) SDC=$(HANDOFF_SDC) VIEW=liberty VIEW_CORNER=fast VIEW_FILE=$@ \
 	  $(LAYOUT_RUN) $(LAYOUT_VIEWS))
+
+# Readings of the final layout: scan links, each repair stage's hold estimate
+# against sign-off's, and the east band's units; they read the fast corner's
+# parasitics of the last sign-off run, so run them after `make signoff`
+READING_SPEF ?= build/signoff/$(LAYOUT_DESIGN)/parasitics/FF.spef
+READING_RUN = $(LAYOUT_ENV) READING_SPEF=$(READING_SPEF) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/readings.tcl
+
+.PHONY: readings
+readings: $(BUILD)/6_final.odb
+	@test -f $(READING_SPEF) || { echo "readings: no sign-off parasitics in $(READING_SPEF); run make signoff first"; exit 1; }
+	$(call layout_step,readings_scan,READING=scan $(READING_RUN))
+	$(call layout_step,readings_correlation,READING=correlation $(READING_RUN))
+	$(call layout_step,readings_units,READING=units $(READING_RUN))

@@ -103,6 +103,9 @@ read_corner_liberty [list fast]
 read_sdc $::env(SDC)
 read_spef $build_dir/6_final.spef
 
+# Count the port budgets again from the clock arrivals on the extracted wires
+read_sdc $::env(SDC)
+
 # Sort the hold buffers by the stage that added them
 set stage_of [dict create]
 set previous {}
