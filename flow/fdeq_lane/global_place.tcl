@@ -1,5 +1,13 @@
 # fdeq_lane global placement
 
+# Keep the matrix beside the east pins and the output select beside it, so that
+# the stream runs west to east: the inverse transform then falls between them
+# and the weighting slice
+set offset 0.0
+foreach unit $output_units {
+  set offset [expr {$offset + [unit_edge_region $unit $unit east $output_region_density $offset]}]
+}
+
 # Place for timing and routes
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -110,6 +110,10 @@ set scan_config_chain 0
 set scan_column_width 5.0
 set scan_enable_port scan_en
 
+# Units kept in strips beside the east pins, from the edge inward, and the strips' density
+set output_units {u_iq_matrix u_out_select}
+set output_region_density 0.75
+
 # Placement; SLVT cells stay out of repairs until timing repair holds their share
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $flow_dir/lib/scan_stitch.tcl
+source $flow_dir/lib/units.tcl
 
 load_stage 1_floorplan
 source $flow_dir/$design/global_place.tcl
