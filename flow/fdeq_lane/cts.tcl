@@ -14,6 +14,15 @@ set config_clock_name clk_cfg
 set macro_clock_pin_names {rclk wclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 
+# Tree levels above the registers' leaf buffers that clock the register files
+#
+# A register file input needs 50 ps of hold in the typical-only model, and its
+# paths have over 170 ps of setup slack at SS. A macro clock that comes ahead of
+# the registers' clock gives that hold for free, where the registers' depth took
+# about two hold buffers for each input; the read paths out of the macros have
+# over 360 ps of setup slack and 180 ps of hold to lose.
+set macro_clock_levels_up 2
+
 # Trunk rule: double spacing on the clock layers
 #
 # The kit's width tables leave no double width for these layers, so the router
@@ -61,7 +70,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 report_cts
 
 # Hang the macros on the register tree of their clock
-reconnect_macro_clocks $macro_clocks $core_clock_name $macro_clock_buffer
+reconnect_macro_clocks $macro_clocks $core_clock_name $macro_clock_buffer $macro_clock_levels_up
 
 # Give the trunk nets the wide rule, leaf nets keep the default one
 set block [ord::get_db_block]

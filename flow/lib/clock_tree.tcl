@@ -87,9 +87,10 @@ proc clock_leaf_nets {port} {
 # Hang each macro on the register tree of its clock, beside the leaf buffer nearest to it
 #
 # The macro's two clock pins take a buffer of their own, driven by the net that
-# drives that leaf buffer, so they sit at the depth of the registers. Returns
-# the new buffers.
-proc reconnect_macro_clocks {saved port cell} {
+# drives that leaf buffer, so they sit at the depth of the registers; each level
+# of levels_up takes the net one tree buffer further up, so that the macro's
+# clock comes that much earlier. Returns the new buffers.
+proc reconnect_macro_clocks {saved port cell {levels_up 0}} {
   set leaves [clock_leaf_nets $port]
   if {[dict size $leaves] == 0} {
     error "clock: $port has no leaf nets"
@@ -122,6 +123,13 @@ proc reconnect_macro_clocks {saved port cell} {
       }
     }
     set parent [[[[net_driver $best] getInst] findITerm A] getNet]
+    for {set level 0} {$level < $levels_up} {incr level} {
+      set driver [net_driver $parent]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set parent [[[$driver getInst] findITerm A] getNet]
+    }
     set load_pins {}
     foreach iterm $iterms {
       $iterm connect $parent
