@@ -53,9 +53,13 @@ CHECK_STAGE ?= $(if $(wildcard $(BUILD)/6_final.odb),6_final,2_2_clone)
 CHECK_DATABASE := $(BUILD)/$(CHECK_STAGE).odb
 CHECK_DEF := $(BUILD)/$(CHECK_STAGE).def
 CHECK_NETLIST := $(BUILD)/$(CHECK_STAGE).v
-SCAN_CHAIN_REPORT := $(BUILD)/reports/scan_chains.txt
+# The clock tree stage stitches the chains again: the final netlist has its order
+SCAN_CHAIN_REPORT := $(BUILD)/reports/$(if $(filter 6_final,$(CHECK_STAGE)),scan_chains_cts,scan_chains).txt
 
-$(SCAN_CHAIN_REPORT): $(BUILD)/2_1_global.odb
+$(BUILD)/reports/scan_chains.txt: $(BUILD)/2_1_global.odb
+	@test -f $@
+
+$(BUILD)/reports/scan_chains_cts.txt: $(BUILD)/3_cts.odb
 	@test -f $@
 
 # Shift a pattern through every scan chain in the simulator

@@ -72,6 +72,13 @@ report_cts
 # Hang the macros on the register tree of their clock
 reconnect_macro_clocks $macro_clocks $core_clock_name $macro_clock_buffer $macro_clock_levels_up
 
+# Stitch the chains again leaf group by leaf group
+#
+# The chains of global placement follow location alone, and every scan link
+# that took a hold buffer in r09 joined two leaf groups; no link inside one did.
+restitch_scan_chains $scan_chain_count $scan_config_chain $scan_column_width $report_dir/scan_chains.txt \
+  $report_dir/scan_chains_cts.txt
+
 # Give the trunk nets the wide rule, leaf nets keep the default one
 set block [ord::get_db_block]
 set trunk_rule_pairs {}

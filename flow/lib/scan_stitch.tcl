@@ -184,3 +184,240 @@ proc stitch_scan_chains {chain_count config_clock config_chain column_width chai
   }
   close $report
 }
+
+# Tell whether a flop is a copy that the clone stage made
+proc scan_copy {inst} {
+  return [regexp {_clone[0-9]+$} [$inst getName]]
+}
+
+# Read the chains of global placement from their report: index to flops in order
+proc scan_read_chains {chain_file} {
+  set block [ord::get_db_block]
+  set chains [dict create]
+  set channel [open $chain_file]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\d+)\s+\S+\s+\d+\s+(\S+)$} $line -> index name]} {
+      continue
+    }
+    set flop [$block findInst $name]
+    if {$flop eq "NULL"} {
+      error "scan: no instance $name of chain $index"
+    }
+    dict lappend chains $index $flop
+  }
+  close $channel
+  return $chains
+}
+
+# Count the loads of a net: input pins and ports
+proc scan_net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Give a chain's head net, on its first flop's scan input, and the pin that
+# takes the last flop's output toward the scan output port, found from the port
+# back through buffers that feed nothing else
+#
+# A register copy of the clone stage may stand between a flop and the next
+# scan input, so the chain is not traced through the flops. A buffer on the
+# way that also feeds logic belongs to the last flop's function and stays.
+proc scan_chain_ends {index flops} {
+  set block [ord::get_db_block]
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+  set tail ""
+  set current [[$block findBTerm "scan_out\[$index\]"] getNet]
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [scan_net_driver $current]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [scan_net_loads $current] != 1} {
+      break
+    }
+    set tail [[$driver getInst] findITerm A]
+    set current [$tail getNet]
+  }
+  if {$tail eq "" || $head eq "NULL"} {
+    error "scan: chain $index has no head net or no buffer before scan_out\[$index\]"
+  }
+  return [list $head $tail]
+}
+
+# Order a chain's flops leaf group by leaf group, west to east
+#
+# Each group is the flops on one clock net of the tree; within a group the
+# flops run in columns, up and down in turn.
+proc scan_order_by_leaf {groups column_width} {
+  set keyed {}
+  dict for {net members} $groups {
+    set x 0.0
+    foreach flop $members {
+      set x [expr {$x + [lindex [scan_center $flop] 0]}]
+    }
+    lappend keyed [list $net [expr {$x / [llength $members]}]]
+  }
+  set order {}
+  foreach entry [lsort -real -index 1 $keyed] {
+    lappend order {*}[scan_order [dict get $groups [lindex $entry 0]] $column_width]
+  }
+  return $order
+}
+
+# Take out buffers that drive nothing, up their chains
+proc scan_remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+        continue
+      }
+      if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# Stitch the chains again once the clock tree is built, so that each link stays
+# inside one leaf group where it can
+#
+# The chains keep their ports and their clocks. The flops of the core clock are
+# grouped by the clock net that feeds them, the groups cut into bands from north
+# to south with about equal flops each, one chain a band, and each chain runs
+# west to east group by group. The configuration clock's chain keeps its flops.
+# Copies of the clone stage take the scan input of their original.
+proc restitch_scan_chains {chain_count config_chain column_width old_chain_file chain_file} {
+  set block [ord::get_db_block]
+  set column_width [dbu $column_width]
+
+  # Read the chains of global placement and find their ends
+  set old_chains [scan_read_chains $old_chain_file]
+  if {[dict size $old_chains] != $chain_count} {
+    error "scan: $old_chain_file holds [dict size $old_chains] chains, $chain_count expected"
+  }
+  set chains [dict create]
+  set core_flops {}
+  set links_before 0
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set flops [dict get $old_chains $index]
+    dict set chains $index [list $flops {*}[scan_chain_ends $index $flops]]
+    if {$index != $config_chain} {
+      lappend core_flops {*}$flops
+    }
+    for {set position 1} {$position < [llength $flops]} {incr position} {
+      if {[[[lindex $flops $position] findITerm CLK] getNet] ne [[[lindex $flops $position-1] findITerm CLK] getNet]} {
+        incr links_before
+      }
+    }
+  }
+
+  # Group the core clock's flops by leaf net, and cut the groups into bands
+  set groups [dict create]
+  foreach flop $core_flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set y 0.0
+    foreach flop $members {
+      set y [expr {$y + [lindex [scan_center $flop] 1]}]
+    }
+    lappend keyed [list $net [expr {$y / [llength $members]}]]
+  }
+  set band_count [expr {$chain_count - 1}]
+  set total [llength $core_flops]
+  set bands {}
+  set band [dict create]
+  set taken 0
+  foreach entry [lsort -real -decreasing -index 1 $keyed] {
+    set net [lindex $entry 0]
+    set members [dict get $groups $net]
+    set goal [expr {double([llength $bands] + 1) * $total / $band_count}]
+    if {[dict size $band] > 0 && [llength $bands] < $band_count - 1 && $taken + [llength $members] / 2.0 > $goal} {
+      lappend bands $band
+      set band [dict create]
+    }
+    dict set band $net $members
+    incr taken [llength $members]
+  }
+  lappend bands $band
+
+  # Give each chain its new order
+  set orders [dict create]
+  set index 0
+  foreach band $bands {
+    if {$index == $config_chain} {
+      incr index
+    }
+    dict set orders $index [scan_order_by_leaf $band $column_width]
+    incr index
+  }
+  set config_groups [dict create]
+  foreach flop [lindex [dict get $chains $config_chain] 0] {
+    dict lappend config_groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  dict set orders $config_chain [scan_order_by_leaf $config_groups $column_width]
+
+  # Rewire each chain from its head net to the pin toward its scan output
+  set report [open $chain_file w]
+  puts $report "# chain clock position instance"
+  set links_after 0
+  set lengths {}
+  dict for {index order} $orders {
+    lassign [dict get $chains $index] old_flops head tail
+    set previous $head
+    set last ""
+    set position 0
+    set clock [expr {$index == $config_chain ? $::scan_config_clock : "clk_core"}]
+    foreach flop $order {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [scan_output_net $flop]
+      if {$last ne "" && [[$flop findITerm CLK] getNet] ne [[$last findITerm CLK] getNet]} {
+        incr links_after
+      }
+      set last $flop
+      puts $report "$index $clock $position [$flop getName]"
+      incr position
+    }
+    $tail disconnect
+    $tail connect $previous
+    lappend lengths [llength $order]
+  }
+  close $report
+
+  # Give each copy its original's scan input
+  foreach inst [$block getInsts] {
+    if {![scan_copy $inst] || [$inst findITerm SI] eq "NULL"} {
+      continue
+    }
+    set original [$block findInst [regsub {_clone[0-9]+$} [$inst getName] ""]]
+    if {$original eq "NULL"} {
+      error "scan: no original of [$inst getName]"
+    }
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect [[$original findITerm SI] getNet]
+  }
+  set removed [scan_remove_idle_buffers]
+  puts [format "scan: restitched %d chains of %s flops; links between leaf groups %d before, %d after; %d idle buffers removed" \
+    [dict size $orders] [join $lengths /] $links_before $links_after $removed]
+}
