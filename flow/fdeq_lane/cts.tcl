@@ -42,9 +42,13 @@ set crossing_most_buffers 24
 # Buffer for inputs that meet logic at their pins
 set port_buffer BUFx2_ASAP7_75t_L
 
-# Repair margins in ps: setup for routing still to come, hold over the 8 ps uncertainty
+# Setup margin of the repair in ps, for routing still to come
+#
+# Hold is repaired once, by the ECO stage on extracted wires: placement
+# estimates read the register file inputs up to 43 ps more hopeful than
+# sign-off (readings of r09), so a repair here only added buffers that later
+# stages padded again.
 set cts_setup_margin 15
-set cts_hold_margin 10
 
 # Buffer the inputs that meet logic directly, but the clocks, which get the tree,
 # and scan_en, which both modes hold
@@ -128,10 +132,9 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_corner_slack cts
 
-# Repair slew and load, then setup and hold with both corners loaded
+# Repair slew and load, then setup with both corners loaded
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -2,11 +2,16 @@
 
 # Aims of the repair, in ps, and the fill to put back
 #
-# Hold under 6 ps counts as a miss, because flat timing at the top can read
-# hold inside the lane up to 6 ps worse than the lane's own timing does.
+# Sign-off must read hold of at least 5 ps. The extracted wires read no
+# register input under 40 ps more than 4.3 ps more hopeful than sign-off
+# (readings of r09), so hold under 10 ps on them counts as a miss, and the
+# repair aims at 10 ps.
 set eco_setup_margin 5
 set eco_hold_margin 10
-set eco_hold_floor 6
+set eco_hold_floor 10
+
+# Hold above the aim, in ps, at which a buffer of an earlier repair is taken out
+set eco_hold_surplus 20
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
@@ -25,6 +30,9 @@ if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
   read_spef $build_dir/5_eco_routed.spef
   set parasitics_source extraction
 }
+
+# Count the port budgets again from the clock arrivals on these wires
+read_sdc $::env(SDC)
 
 # List the misses: setup and hold at each corner, slew, capacitance and fanout
 proc eco_misses {} {
@@ -61,6 +69,24 @@ puts "eco: to repair on $parasitics_source: [join $misses {, }]"
 # Repair on the extracted wires with the fill taken out, and route the touched nets again
 remove_fillers
 global_route -start_incremental
+
+# Take out hold buffers of earlier repairs whose ends now keep far more than the aim
+#
+# The hold repair that follows puts a buffer back wherever one was needed.
+set surplus {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set slack [get_property [get_pins [$inst getName]/Y] slack_min]
+  if {$slack >= $eco_hold_margin + $eco_hold_surplus} {
+    lappend surplus [$inst getName]
+  }
+}
+if {[llength $surplus] > 0} {
+  remove_buffers {*}$surplus
+}
+puts "eco: [llength $surplus] hold buffers taken out, each with over [expr {$eco_hold_margin + $eco_hold_surplus}] ps of hold at its output"
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -1,8 +1,13 @@
 # fdeq_lane routing
 
-# Repair margins in ps, kept on the global routes for detailed routing
+# Setup margin of the repair in ps, kept on the global routes for detailed routing
+#
+# Hold is repaired once, by the ECO stage on extracted wires. The global routes
+# read the configuration clock 26 to 33 ps earlier than extraction does at the
+# crossing registers, against the core clock, and the register file inputs up
+# to 38 ps more hopeful than sign-off (r09 and the trials of run r10), so a
+# hold repair here padded paths that the ECO stage then found well over its aim.
 set route_setup_margin 10
-set route_hold_margin 10
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Balance of the configuration clock at the crossing registers, as in the tree stage
@@ -19,13 +24,17 @@ set crossing_most_buffers 24
 # them; no layer needs a lower capacity.
 global_route -congestion_report_file $report_dir/4_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Count the port budgets again from the clock arrivals on the global routes,
+# since the database was read with no wires and its arrivals were early
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
 report_corner_slack global_route
 
-# Repair setup and hold on the global routes
+# Repair setup on the global routes
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
