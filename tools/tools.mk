@@ -41,6 +41,12 @@ CLONE_EQ = python3 tools/clone_equivalence.py --top $(TOP) $(addprefix --macro-l
 	--model models/ICGx1_ASAP7_75t_L.v --threads 4 --limit $(CLONE_EQ_WALL)
 CLONE_EQ_WALL ?= 1200
 
+# Final against cloned netlist: eqcheck register by register, with the scan links left out
+FINAL_EQ_TOOL_FILES := tools/final_equivalence.py tools/clone_equivalence.py tools/equivalence.py tools/tools.mk
+FINAL_EQ = python3 tools/final_equivalence.py --top $(TOP) $(addprefix --macro-lib ,$(MACRO_LIBS)) \
+	--clock clk_core --clock clk_cfg --hold scan_en=0 --remove-port scan_out --threads 4 --wall $(FINAL_EQ_WALL)
+FINAL_EQ_WALL ?= 1200
+
 # Router: laypnr takes OpenROAD's command line and Tcl
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
 
