@@ -12,7 +12,7 @@ LATENCY_LIMIT := 184
 SLICE_FIRST := ^u_bin_store\.(low_address|high_address|bank_read)\[
 SLICE_LAST := ^u_bin_weight\.y_(lo|hi)\[
 
-.PHONY: clone eq-clone eq-clone-selftest check-own check-own-selftest
+.PHONY: clone eq-clone eq-clone-selftest eq-final eq-final-selftest check-own check-own-selftest
 .PHONY: check-scan check-xprop check-slvt check-stages check-slice check-latency
 .PHONY: check-scan-selftest check-xprop-selftest check-slvt-selftest check-stages-selftest
 .PHONY: check-slice-selftest check-latency-selftest
@@ -47,6 +47,29 @@ $(CLONE_EQ_DIR)/PASS: $(CLONE_EQ_DIR)/inputs.stamp
 eq-clone-selftest: $(PLACED_NETLIST) $(CLONED_NETLIST)
 	$(CLONE_EQ) --uncloned $(PLACED_NETLIST) --cloned $(CLONED_NETLIST) \
 	  --work $(CHECKS_DIR)/selftest/eq-clone --self-test move
+
+# Prove the final netlist equal to the cloned one, which closes the chain to the RTL
+# The scan links are left out because the final layout re-stitches the chains, which check-scan covers.
+FINAL_NETLIST := $(BUILD)/6_final.v
+FINAL_EQ_DIR := $(CHECKS_DIR)/eq/final
+FINAL_EQ_SELFTEST_DIR := $(CHECKS_DIR)/selftest/eq-final
+
+eq-final: $(EQ_DIR)/placed/PASS $(CLONE_EQ_DIR)/PASS $(FINAL_EQ_DIR)/PASS
+
+$(FINAL_EQ_DIR)/inputs.stamp: $(CLONED_NETLIST) $(FINAL_NETLIST) FORCE
+	@scripts/stamp.sh $@ $(CLONED_NETLIST) $(FINAL_NETLIST) $(FINAL_EQ_TOOL_FILES)
+
+$(FINAL_EQ_DIR)/PASS: $(FINAL_EQ_DIR)/inputs.stamp
+	$(FINAL_EQ) --reference $(CLONED_NETLIST) --final $(FINAL_NETLIST) --work $(@D)
+
+# Move a register's D pin and a hold buffer's input, which must fail, and reverse the scan order, which must pass
+eq-final-selftest: $(CLONED_NETLIST) $(FINAL_NETLIST)
+	$(FINAL_EQ) --reference $(CLONED_NETLIST) --final $(FINAL_NETLIST) \
+	  --work $(FINAL_EQ_SELFTEST_DIR)/register --self-test register
+	$(FINAL_EQ) --reference $(CLONED_NETLIST) --final $(FINAL_NETLIST) \
+	  --work $(FINAL_EQ_SELFTEST_DIR)/hold --self-test hold
+	$(FINAL_EQ) --reference $(CLONED_NETLIST) --final $(FINAL_NETLIST) \
+	  --work $(FINAL_EQ_SELFTEST_DIR)/restitch --self-test restitch
 
 # Check the final layout once it exists, else the cloned placement
 CHECK_STAGE ?= $(if $(wildcard $(BUILD)/6_final.odb),6_final,2_2_clone)
@@ -149,8 +172,8 @@ check-latency-selftest:
 	python3 scripts/check_latency.py --self-test $(CHECKS_DIR)/selftest/latency --limit $(LATENCY_LIMIT)
 
 # Run every check, or every self-test, and count them
-OWN_CHECKS := eq-clone check-scan check-xprop check-slvt check-stages check-slice check-latency
-OWN_SELFTESTS := eq-clone-selftest $(addsuffix -selftest,$(filter check-%,$(OWN_CHECKS)))
+OWN_CHECKS := eq-clone eq-final check-scan check-xprop check-slvt check-stages check-slice check-latency
+OWN_SELFTESTS := eq-clone-selftest eq-final-selftest $(addsuffix -selftest,$(filter check-%,$(OWN_CHECKS)))
 
 check-own check-own-selftest:
 	@passed=0; \
