@@ -101,6 +101,14 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-own
 
+# Split the last sign-off run's power by group of cells
+POWER_TABLE := build/signoff/$(TOP)/power/instances.tsv
+
+.PHONY: report-power
+report-power:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/power_groups.py this=$(POWER_TABLE) --report $(BUILD)/reports/power_groups.txt
+
 # Run the CI sequence; coverage joined the checks at RTL freeze
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_AFTER_PLACE := eq early check-floorplan
