@@ -11,8 +11,9 @@ on the east edge at a constant latency. The module DSP stacks 96 identical
 lanes, 48 per polarization.
 
 The lane is hardened flat on ASAP7 at 1.125 GHz, with eight SRAM macros. It
-was planned at about 52,000 placed cells, and the signed-off layout holds
-45,076 placed cells besides the macros (38,295 from synthesis, run r09).
+was planned at about 52,000 placed cells, and the signed-off layout of
+release 1.1 holds 42,442 placed cells besides the macros (38,295 from
+synthesis, run r11); release 1.0 held 45,076, 3,837 of them hold buffers.
 The data path runs on ``clk_core``, and only the AXI4-Lite slave runs on
 ``clk_cfg``.
 
@@ -525,6 +526,13 @@ extracted clock tree. On the routed database of run r06 the crossing
 paths kept 177.8 ps of setup slack at the slow corner, so the allowance costs
 only hold buffers (run r07).
 
+The register files hang on the ``clk_core`` tree two buffer levels above the
+leaf buffer nearest to each, so their clock comes about 27 ps ahead of the
+registers' mean at FF. Their typical-only model asks 50 ps of hold at every
+input, and their input paths keep over 170 ps of setup slack at SS, so the
+earlier clock gives that hold where release 1.0 spent 714 hold buffers. Their
+read paths keep over 180 ps of hold to lose (run r10).
+
 ``rst_core_n`` and ``rst_cfg_n`` are synchronous and active low, one for each
 clock. Control registers (tokens and state) are reset, and pure datapath
 registers are not.
@@ -543,8 +551,14 @@ across the two clocks and the minimum widths.
 Scan and clock gating
 =====================
 
-Scan is full scan with 16 chains, stitched by the layout flow from the first
-placement. The RTL has the ports ``scan_en``, ``scan_in[15:0]`` and
+Scan is full scan with 16 chains. The layout flow stitches them by location
+at the first placement, and stitches them again once the clock tree is built,
+leaf group by leaf group: the core clock's flops are grouped by the leaf net
+that clocks them, the groups are cut into 15 bands of about equal length from
+north to south, and each chain runs west to east group by group from its
+``scan_in`` pin to its ``scan_out`` pin. A link inside one leaf group has no
+clock skew to repair, and in release 1.0 every scan link that took a hold
+buffer joined two leaf groups (run r10). The RTL has the ports ``scan_en``, ``scan_in[15:0]`` and
 ``scan_out[15:0]``, with ``scan_out`` tied low. The ``clk_cfg`` registers form
 chain 0 on their own, so no chain mixes clocks. ASAP7 scan flip-flops have only
 an inverted output, so chains invert, and the shift simulation allows for that.
@@ -624,8 +638,17 @@ The data flows west to east through three bands.
 * The east band holds the inverse transform, the output select, the matrix and
   the output pins.
 
-The bands are not fenced. The pins and the macro columns anchor them, and
-timing-driven placement places each unit between them.
+The west and middle bands are not fenced: the pins and the macro columns
+anchor them, and timing-driven placement places each unit between them. In
+the east band, global placement keeps the matrix in a strip along the core's
+east edge and the output select in the strip west of it, each wide enough for
+its unit's cell area at 75%, so that the stream runs west to east: weighting
+slice, inverse transform, output select, matrix, output pins. The strips are
+inclusive regions, found from the units' instance names; a cell that synthesis
+named by number belongs to the unit of the cells it feeds. Without them the
+output select and the matrix fell between the east macro columns, west of the
+inverse transform, and the stream ran east, back west and east again (run
+r10).
 
 Macro placement
 ---------------
@@ -663,7 +686,9 @@ macros and their halos fill the core's height, so no row runs between them.
 
 * Every macro keeps a placement halo of 2 um.
 * A strip of 4 um beside each macro's pin edge is kept free in global
-  placement for the hold buffers of its inputs.
+  placement for the hold buffers of its inputs. Since release 1.1 the
+  register files are clocked ahead of the registers (Clocks and resets), and
+  their inputs need almost no hold buffers, but the strip stays.
 * A row segment under 14 um after the halos gets no tap cell, so the tap step
   drops it, which blocks it for placement. The shortest segment left is
   15.98 um.
@@ -771,7 +796,16 @@ A stage therefore holds about 700 ps of logic. A butterfly with its rounding
 and saturation fills about one stage, and a twiddle multiplier about two. A
 macro read takes about 240 ps from the clock (the typical 218 ps with the 10%
 derate), which leaves stage 3 about 560 ps for the mirror steering and the page
-select. Hold is closed at SS and FF with 8 ps of uncertainty.
+select. Hold is closed at SS and FF with 8 ps of uncertainty, and 38 ps on
+the crossing paths.
+
+Hold is repaired once, in the ECO stage on extracted wires, to 10 ps at
+every endpoint. Extraction reads every register and register file input
+under 40 ps of hold within 4.3 ps of sign-off, so the aim keeps sign-off's
+hold at 5 ps or more, while placement and global-route estimates were up to
+43 and 38 ps more hopeful at the register file inputs (run r10). Release 1.0
+repaired at the clock tree, at global route and in the ECO, each stage with
+its own margin on its own estimate, and ended with 3,837 hold buffers.
 
 Stage balance
 -------------
