@@ -190,3 +190,37 @@ check-own check-own-selftest:
 	done; \
 	echo "$@: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# DRC on further windows of the die
+# The deck checks a sample of the die's 10 um windows, and each seed draws another sample.
+# Seeds run DRC_SEEDS_AT_ONCE at a time on DRC_SEED_CORES cores each, to keep to four threads.
+# The seed named default runs without --seed, as the signoff target does.
+DRC_SEEDS ?= default 1 2 3 4 5 6 7 8
+DRC_SEEDS_AT_ONCE ?= 2
+DRC_SEED_CORES ?= 2
+DRC_SEEDS_DIR ?= $(BUILD)/checks/drc_seeds
+DRC_SEEDS_REPORT ?= $(BUILD)/reports/drc_seeds.txt
+DRC_SEED_FOLDERS = $(addprefix $(DRC_SEEDS_DIR)/seed,$(DRC_SEEDS))
+
+.PHONY: drc-seeds drc-seeds-selftest
+
+drc-seeds:
+	@echo "drc-seeds: seeds $(DRC_SEEDS), $(DRC_SEEDS_AT_ONCE) at once"
+	$(MAKE) --no-print-directory -j$(DRC_SEEDS_AT_ONCE) $(addsuffix /report.json,$(DRC_SEED_FOLDERS))
+	@mkdir -p $(dir $(DRC_SEEDS_REPORT))
+	python3 scripts/drc_seeds.py $(DRC_SEED_FOLDERS) --report $(DRC_SEEDS_REPORT)
+
+# Stamp the layout as it stands, so that a seed reruns when it changes but nothing is rebuilt
+$(DRC_SEEDS_DIR)/layout.stamp: FORCE
+	@scripts/stamp.sh $@ $(SIGNOFF_CONFIG) $(BUILD)/6_final.gds $(BUILD)/6_final.def
+
+# Run one seed, and go on past a failing verdict, which the report judges
+$(DRC_SEEDS_DIR)/seed%/report.json: $(DRC_SEEDS_DIR)/layout.stamp
+	@echo "drc-seeds: seed $* started"
+	signoff run $(SIGNOFF_CONFIG) --only drc -j $(DRC_SEED_CORES) $(if $(filter default,$*),,--seed $*) \
+	    --out $(@D) > $(@D).log 2>&1 || echo "drc-seeds: seed $* ended with exit status $$?"
+	@echo "drc-seeds: seed $* done: $$(grep -m 1 -E '^[A-Z/]+ +drc ' $(@D).log || tail -n 1 $(@D).log)"
+
+# Break copies of the first seed's results, each of which must fail
+drc-seeds-selftest:
+	python3 scripts/drc_seeds.py --self-test $(firstword $(DRC_SEED_FOLDERS)) --work $(CHECKS_DIR)/selftest/drc_seeds
