@@ -122,3 +122,67 @@ placed cell area, macros included, in um2.
      - 0
      - 0
      - 8,362
+   * - r10 trial A0, one output strip at 50%
+     - clock tree, stopped
+     - -266.9 (placement)
+     -
+     -
+     -
+     -
+     -
+   * - r10 trial A, macros ahead, hold at global route and ECO
+     - final
+     - +25.4
+     - 0
+     - +10.4
+     - 0
+     - 0
+     -
+   * - r10 trial B, chains stitched after the tree
+     - final
+     - +34.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     -
+   * - r10 trial C, hold in the ECO alone
+     - final, proof failed
+     - +35.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 8,154
+   * - r10 trial D, two output strips
+     - sign-off, SIGNOFF FAIL (electrical, record)
+     - +35.1 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 8,107
+   * - r10 trial E, power recovery pass
+     - final
+     - +30.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 8,106
+   * - r10 trial F, port buffers kept
+     - final
+     - +29.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 8,108
+   * - r11 clean checkout, release 1.1
+     - sign-off, SIGNOFF PASS
+     - +34.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 8,108

@@ -1,16 +1,16 @@
 name,figure,value
 fdeq_lane,bench_latency_cycles,144
 fdeq_lane,bench_samples_per_cycle,1.5
-fdeq_lane,cell_area_um2,6946.03
+fdeq_lane,cell_area_um2,6691.48
 fdeq_lane,core_area_um2,14751.9
 fdeq_lane,die_area_um2,15624.4
 fdeq_lane,excepted_endpoints,0
 fdeq_lane,exceptions,2
-fdeq_lane,hold_slack_ns,0.011299
+fdeq_lane,hold_slack_ns,0.010103
 fdeq_lane,latency_spread_cycles,0
 fdeq_lane,period_ns,0.88889
-fdeq_lane,power_mw,90.8767
-fdeq_lane,setup_slack_ns,0.022
+fdeq_lane,power_mw,90.185
+fdeq_lane,setup_slack_ns,0.034625
 fdeq_lane,synth_cells,38295
-fdeq_lane,timed_endpoints,35056
-fdeq_lane,wire_length_um,234851
+fdeq_lane,timed_endpoints,35072
+fdeq_lane,wire_length_um,220879
