@@ -92,12 +92,26 @@ lane's own sign-off on top of the 30 ps.
      - 10 ns
      - shift through the 16 scan chains, ``scan_en`` high
 
+The layout stitches the 16 scan chains again after the clock tree, leaf
+group by leaf group. Chain 0 holds the 87 ``clk_cfg`` flops and chains 1 to
+15 hold 534 to 565 ``clk_core`` flops each (run r11). The order that your
+test patterns need is written by ``make final`` to
+``build/fdeq_lane/reports/scan_chains_cts.txt``, one line a flop with its
+chain, clock, position from ``scan_in`` and instance. The flops invert, so a
+chain of odd length inverts its pattern.
+
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. Hold is
-also checked at the fast corner, where the signed-off lane keeps 11.3 ps of
-hold slack and 22.0 ps of setup slack at the slow corner (run r09). A flat
-timing run of the top can read hold inside a block a few ps worse than the
-block alone, so time the lane flat with its SPEF before you rely on that
-margin.
+also checked at the fast corner, where the signed-off lane keeps 10.1 ps of
+hold slack and 34.6 ps of setup slack at the slow corner (run r11). The
+lane's hold repair aims at 10 ps on its own extraction, which read every
+endpoint within 3.7 ps of sign-off in r11. A flat timing run of the top can
+read hold inside a block a few ps worse than the block alone, so time the
+lane flat with its SPEF before you rely on that margin.
+
+The register files are clocked about 27 ps ahead of the lane's registers at
+FF (two buffer levels higher in the ``clk_core`` tree), on purpose: it gives
+their inputs the 50 ps of hold that their model asks. The clock insertion
+range of the Liberty models therefore starts at the register files.
 
 Both SDC files source the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which refers each port
@@ -134,26 +148,31 @@ leaves inside the lane.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Largest value, run r09
+   * - Largest value, run r11
      - SS
      - FF
      - Left inside the lane
    * - ``in_*`` and ``rst_core_n`` setup
-     - 252.3 ps
-     - 146.4 ps
+     - 253.1 ps
+     - 149.5 ps
      - 443.9 ps
    * - ``out_*`` clock to output
-     - 449.9 ps
-     - 307.4 ps
+     - 511.3 ps
+     - 262.6 ps
      - 533.9 ps
    * - ``s_axi_*`` setup
-     - 554.9 ps
-     - 309.7 ps
+     - 575.5 ps
+     - 320.3 ps
      - 977.8 ps
    * - ``s_axi_*`` clock to output
-     - 667.3 ps
-     - 305.6 ps
+     - 681.9 ps
+     - 368.4 ps
      - 977.8 ps
+
+The summary refers each value to the earliest clock arrival in the model,
+which since release 1.1 is that of the register files. For ``out_*`` at SS
+that reads about 90 ps more than the output registers' own clock-to-output;
+sign-off's slack check holds the real paths to their budgets.
 
 .. list-table::
    :header-rows: 1
@@ -202,18 +221,19 @@ the figures near the macros pessimistic.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (run r09)
+   * - Figure (run r11)
      - ``VDD``
      - ``VSS``
    * - Static IR drop of the lane, from the middle of its M9 straps
-     - 1.77%
-     - 1.54%
+     - 1.76%
+     - 1.53%
    * - Share left to the top, from the chip's supply to those points
-     - 0.23%
-     - 0.46%
+     - 0.24%
+     - 0.47%
 
-The lane's power in the functional workload is 90.9 mW at the typical corner
-(run r09), 69.6 mW of it in the eight register files as counted above. If
+The lane's power in the functional workload is 90.2 mW at the typical corner
+(run r11), 69.6 mW of it in the eight register files as counted above. The
+record of r11 splits it by group of cells. If
 your top feeds the M9 straps anywhere other than near their middles, rerun
 the lane's drop with your feed points (``[power]`` in ``signoff/fdeq_lane.toml``).
 
@@ -245,7 +265,8 @@ with its corner alone, on the extracted wires of the final layout.
        0 °C)
    * - Netlist
      - Verilog netlist of the routed lane, scan chains stitched, macros as
-       instances
+       instances; proved equal to the cloned placement netlist, and through
+       it to the RTL, with ``scan_en`` at 0 (``make eq-final``)
    * - SPEF
      - parasitics extracted from the routed lane, for flat timing at the top
    * - SDC
@@ -290,10 +311,10 @@ The measured figure is the testbench's ``FIGURE latency_cycles``: the
 beat with ``out_block_start`` of the same block. The bench fails a run in
 which two blocks differ, and sign-off runs it on the RTL and on the final
 netlist. ``make check-latency`` runs the bench on the RTL and reads the figure
-of every run (run r09). It equals the
+of every run (runs r09 and r11). It equals the
 schedule in the plan. The plan's figure dates from before the RTL, whose
 transforms take fewer cycles than planned.
 
 Throughput is one block of 48 new samples every 32 cycles, 1.5 samples per
 cycle. The workload run measures it from the first output block start to one
-block period after the last, and reads exactly 1.5000 (run r09).
+block period after the last, and reads exactly 1.5000 (runs r09 and r11).
