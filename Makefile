@@ -7,18 +7,30 @@ SHELL := /bin/bash
 
 TOP := fdeq_lane
 N ?= 64
-BUILD := build/$(TOP)
 
-# Read the sources from the design description
-design_value = $(shell python3 -c "import json; print(json.load(open('design.json'))$(1))")
-design_list = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))$(1)))")
+# Speed grade: 1125 builds fdeq_lane at 1.125 GHz, the default; 1250 builds fdeq_lane_1250 at 1.25 GHz
+GRADE ?= 1125
+GRADE_NAMES := 1125:fdeq_lane 1250:fdeq_lane_1250
+NAME := $(patsubst $(GRADE):%,%,$(filter $(GRADE):%,$(GRADE_NAMES)))
+ifeq ($(NAME),)
+$(error GRADE=$(GRADE) is not a grade; the grades are 1125 and 1250)
+endif
+DESIGN_JSON := $(if $(filter fdeq_lane,$(NAME)),design.json,designs/$(NAME).json)
+BUILD := build/$(NAME)
+
+# Read the sources and the grade's clock from the design description
+design_value = $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))$(1))")
+design_list = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))$(1)))")
+
+# Give every SDC reader the grade's clk_core period in ps
+export CORE_PERIOD_PS := $(shell python3 -c "import json; print(round(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'] * 1000, 3))")
 RTL_FILES := $(call design_list,['files'])
 BENCH_TOP := $(call design_value,['bench']['top'])
 BENCH_FILES := $(call design_list,['bench']['files'])
 BENCH_RUNS := tb/runs.txt
 
 SDC_FUNC := constraints/$(TOP).func.sdc
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(NAME).toml
 
 # Put trial sizes beside the main netlist, which the layout reads
 SIZE_SUFFIX := $(if $(filter 64,$(N)),,/n$(N))
@@ -43,7 +55,7 @@ synth: $(NETLIST) $(NETLIST_STAMP)
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
 	@scripts/stamp.sh $@ $(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES) \
-	    --value "N=$(N)" --value "$(notdir $(KIT_LIB_SOURCES) $(MACRO_LIBS))"
+	    --value "N=$(N)" --value "$(notdir $(KIT_LIB_SOURCES) $(MACRO_LIBS))" --value "CORE_PERIOD_PS=$(CORE_PERIOD_PS)"
 
 $(NETLIST): $(SYNTH_DIR)/inputs.stamp | $(SYNTH_LIBS)
 	@echo "synthesis: $(TOP) with N=$(N) into $(SYNTH_DIR)"
@@ -102,16 +114,35 @@ signoff: final
 	$(MAKE) --no-print-directory check-own
 
 # Split the last sign-off run's power by group of cells
-POWER_TABLE := build/signoff/$(TOP)/power/instances.tsv
+POWER_TABLE := build/signoff/$(NAME)/power/instances.tsv
 
 .PHONY: report-power
 report-power:
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/power_groups.py this=$(POWER_TABLE) --report $(BUILD)/reports/power_groups.txt
 
+# Give the current at each M9 feed point from the last sign-off run's drop analysis
+STRAP_REPORT := $(BUILD)/reports/strap_currents.txt
+
+.PHONY: report-straps report-straps-selftest
+report-straps:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/strap_currents.py $(SIGNOFF_CONFIG) build/signoff/$(NAME)/ir --report $(STRAP_REPORT)
+
+report-straps-selftest:
+	@mkdir -p $(CHECKS_DIR)/selftest
+	python3 scripts/strap_currents.py $(SIGNOFF_CONFIG) build/signoff/$(NAME)/ir --self-test \
+	    --report $(CHECKS_DIR)/selftest/strap_currents.txt
+
 # Run the CI sequence; coverage joined the checks at RTL freeze
-CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+# Both grades run their early steps; STEP@1250 runs a step for the 1.25 GHz
+# grade, whose RTL is the same, so its bench runs at its own period alone.
+CI_SIGNOFF_CHECKS_1125 := lock,design,bench,coverage,mutants
+CI_SIGNOFF_CHECKS_1250 := lock,design,bench
+CI_SIGNOFF_CHECKS ?= $(CI_SIGNOFF_CHECKS_$(GRADE))
 CI_AFTER_PLACE := eq early check-floorplan
+CI_STEPS := ci-signoff place-ci $(CI_AFTER_PLACE) check-floorplan-selftest \
+  ci-signoff@1250 place-ci@1250 $(addsuffix @1250,$(CI_AFTER_PLACE))
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
@@ -119,21 +150,24 @@ ci-signoff:
 ci:
 	@passed=0; \
 	failed=0; \
-	placed=1; \
-	for step in ci-signoff place-ci $(CI_AFTER_PLACE) check-floorplan-selftest; do \
-	    if [ $$placed -eq 0 ] && [[ " $(CI_AFTER_PLACE) " == *" $$step "* ]]; then \
-	        echo "ci: $$step FAILED, since the placement failed"; \
+	unplaced=""; \
+	for step in $(CI_STEPS); do \
+	    target=$${step%@*}; \
+	    grade=1125; \
+	    if [[ $$step == *@* ]]; then grade=$${step#*@}; fi; \
+	    if [[ " $$unplaced " == *" $$grade "* ]] && [[ " $(CI_AFTER_PLACE) " == *" $$target "* ]]; then \
+	        echo "ci: $$step FAILED, since the placement of grade $$grade failed"; \
 	        failed=$$((failed + 1)); \
 	        continue; \
 	    fi; \
 	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    if $(MAKE) --no-print-directory $$target GRADE=$$grade; then \
 	        echo "ci: $$step passed"; \
 	        passed=$$((passed + 1)); \
 	    else \
 	        echo "ci: $$step FAILED"; \
 	        failed=$$((failed + 1)); \
-	        if [ $$step = place-ci ]; then placed=0; fi; \
+	        if [ $$target = place-ci ]; then unplaced="$$unplaced $$grade"; fi; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

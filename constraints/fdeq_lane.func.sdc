@@ -1,10 +1,16 @@
 # Functional mode constraints
 
+# Period of clk_core by grade: 888.89 ps at 1.125 GHz, unless CORE_PERIOD_PS names another, such as 800 at 1.25 GHz
+set core_period 888.89
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+
 # Clocks
-create_clock -name clk_core -period 888.89 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # clk_cfg is clk_core divided by two at the top, so both rise together and are timed as one group
-create_clock -name clk_cfg -period 1777.78 -waveform {0 888.89} [get_ports clk_cfg]
+create_clock -name clk_cfg -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports clk_cfg]
 
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

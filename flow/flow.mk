@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 # The router needs -exit to end with a failing status on a script error
 LAYOUT_RUN = $(PNR) $(if $(filter -exit,$(PNR)),,-exit)
 LAYOUT_ENV = FLOW_DIR=$(LAYOUT_FLOW) DESIGN=$(LAYOUT_DESIGN) NETLIST=$(NETLIST) \
-  BUILD=$(BUILD) THREADS=$(THREADS) SDC=$(LAYOUT_SDC)
+  BUILD=$(BUILD) THREADS=$(THREADS) SDC=$(LAYOUT_SDC) GRADE=$(GRADE) GRADE_NAME=$(NAME)
 
 LAYOUT_COMMON := $(wildcard $(LAYOUT_FLOW)/lib/*.tcl) $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/setup.tcl
 LAYOUT_FLOORPLAN := $(LAYOUT_FLOW)/stages/floorplan.tcl \
@@ -35,7 +35,8 @@ place: $(BUILD)/2_place.odb
 STAMPS := $(BUILD)/stamps
 
 $(STAMPS)/1_floorplan.stamp: $(NETLIST_STAMP) FORCE
-	@scripts/stamp.sh $@ $(NETLIST_STAMP) $(LAYOUT_COMMON) $(LAYOUT_FLOORPLAN)
+	@scripts/stamp.sh $@ $(NETLIST_STAMP) $(LAYOUT_COMMON) $(LAYOUT_FLOORPLAN) \
+	    --value "GRADE=$(GRADE) CORE_PERIOD_PS=$(CORE_PERIOD_PS)"
 
 $(STAMPS)/2_1_global.stamp: $(STAMPS)/1_floorplan.stamp FORCE
 	@scripts/stamp.sh $@ $< $(LAYOUT_SDC) $(LAYOUT_GLOBAL)
@@ -165,27 +166,51 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_SDC := $(BUILD)/views.sdc
 LAYOUT_VIEWS := $(LAYOUT_FLOW)/stages/views.tcl
 
+# The clock arrival at each port's own registers, per corner, for the summary
+PORT_CLOCKS := $(BUILD)/reports/port_clocks
+
 handoff: $(HANDOFF)/$(LAYOUT_DESIGN).gds $(HANDOFF)/$(LAYOUT_DESIGN).lef $(HANDOFF)/$(LAYOUT_DESIGN)_ss.lib \
   $(HANDOFF)/$(LAYOUT_DESIGN)_ff.lib $(HANDOFF)/$(LAYOUT_DESIGN).spef $(HANDOFF)/$(LAYOUT_DESIGN).v \
-  $(HANDOFF)/$(LAYOUT_DESIGN).func.sdc $(HANDOFF)/$(LAYOUT_DESIGN).shift.sdc
+  $(HANDOFF)/$(LAYOUT_DESIGN).func.sdc $(HANDOFF)/$(LAYOUT_DESIGN).shift.sdc $(PORT_CLOCKS)_ss.tsv $(PORT_CLOCKS)_ff.tsv
 	@ls -l $(HANDOFF)
-	python3 scripts/view_summary.py $(VIEW_SUMMARY_ARGS) --lef $(HANDOFF)/$(LAYOUT_DESIGN).lef \
+	python3 scripts/view_summary.py $(VIEW_SUMMARY_ARGS) $(VIEW_PORT_ARGS) --lef $(HANDOFF)/$(LAYOUT_DESIGN).lef \
 	  --report $(BUILD)/reports/views.txt
 
-# Read the LEF and Liberty as the top will, with the outline frozen in the plan
+# Read the LEF and Liberty as the top will, with the outline frozen in the plan and the grade's period
 VIEW_SUMMARY_ARGS = --lib SS=$(HANDOFF)/$(LAYOUT_DESIGN)_ss.lib --lib FF=$(HANDOFF)/$(LAYOUT_DESIGN)_ff.lib \
-  --width 306.18 --height 51.03
+  --core-period-ps $(CORE_PERIOD_PS) --width 306.18 --height 51.03 $(VIEW_CONDITIONS)
 
-# Show that the view summary fails on an outline that is not the frozen one
+# Read each arc at the top's conditions: the specification's 4 fF on every port, the
+# 60 ps slew limit at ASAP7 clock pins, and the input slew of a BUFx2_ASAP7_75t_L driver.
+# That slew is the kit's rise transition into 5 fF (4 fF and the port pin) from a 40 ps input.
+VIEW_CONDITIONS = --load-ff 4 --clock-transition-ps 60 --input-transition-ps SS=34 --input-transition-ps FF=17
+VIEW_PORT_ARGS = --ports SS=$(PORT_CLOCKS)_ss.tsv --ports FF=$(PORT_CLOCKS)_ff.tsv
+VIEW_SELFTEST := $(BUILD)/checks/selftest/views
+
+# Show that the view summary fails on an outline that is not the frozen one, and on a
+# table that gives the output registers their clock one clk_core period early. A clock
+# at the clock port alone is no test, since at 888.89 ps the outputs meet their budget
+# even from there.
 .PHONY: check-views-selftest
 check-views-selftest: handoff
-	@mkdir -p $(BUILD)/checks/selftest/views
-	sed 's/SIZE 306.18 BY 51.03/SIZE 306.18 BY 52.02/' $(HANDOFF)/$(LAYOUT_DESIGN).lef > $(BUILD)/checks/selftest/views/wrong_outline.lef
-	@if python3 scripts/view_summary.py $(VIEW_SUMMARY_ARGS) --lef $(BUILD)/checks/selftest/views/wrong_outline.lef \
-	  --report $(BUILD)/checks/selftest/views/views.txt; then \
+	@mkdir -p $(VIEW_SELFTEST)
+	sed 's/SIZE 306.18 BY 51.03/SIZE 306.18 BY 52.02/' $(HANDOFF)/$(LAYOUT_DESIGN).lef > $(VIEW_SELFTEST)/wrong_outline.lef
+	@if python3 scripts/view_summary.py $(VIEW_SUMMARY_ARGS) $(VIEW_PORT_ARGS) --lef $(VIEW_SELFTEST)/wrong_outline.lef \
+	  --report $(VIEW_SELFTEST)/views.txt; then \
 	    echo "views: the summary passed a LEF with the wrong outline"; exit 1; \
 	else \
 	    echo "views: the summary failed on the wrong outline, as it must"; \
+	fi
+	awk -F '\t' -v OFS='\t' -v period=$(CORE_PERIOD_PS) '/^out_/ {$$4 -= period; $$5 -= period; $$6 -= period} {print}' \
+	  $(PORT_CLOCKS)_ss.tsv > $(VIEW_SELFTEST)/port_clocks_early_ss.tsv
+	@if python3 scripts/view_summary.py $(VIEW_SUMMARY_ARGS) --ports SS=$(VIEW_SELFTEST)/port_clocks_early_ss.tsv \
+	  --ports FF=$(PORT_CLOCKS)_ff.tsv --lef $(HANDOFF)/$(LAYOUT_DESIGN).lef --report $(VIEW_SELFTEST)/port_clocks.txt; then \
+	    echo "views: the summary passed output registers clocked a period early"; exit 1; \
+	elif ! grep -q "^PROBLEM SS: clock to output .* at out_.* from the clock at its own port registers exceeds" \
+	  $(VIEW_SELFTEST)/port_clocks.txt; then \
+	    echo "views: the summary failed on the doctored table, but not on the clock to output of out_*"; exit 1; \
+	else \
+	    echo "views: the summary failed on output registers clocked a period early, as it must"; \
 	fi
 
 $(HANDOFF)/$(LAYOUT_DESIGN).gds: $(BUILD)/6_final.gds
@@ -200,12 +225,17 @@ $(HANDOFF)/$(LAYOUT_DESIGN).v: $(BUILD)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(LAYOUT_DESIGN).%.sdc: constraints/$(LAYOUT_DESIGN).%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Write the grade's period into the SDC that leaves the project
+GRADE_SDC = sed 's/^set core_period 888.89$$/set core_period $(CORE_PERIOD_PS)/'
 
-$(HANDOFF_SDC): $(LAYOUT_SDC)
-	grep -v set_driving_cell $< > $@
+$(HANDOFF)/$(LAYOUT_DESIGN).%.sdc: constraints/$(LAYOUT_DESIGN).%.sdc FORCE
+	@mkdir -p $(@D)
+	$(GRADE_SDC) $< > $@.part
+	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
+
+$(HANDOFF_SDC): $(LAYOUT_SDC) FORCE
+	grep -v set_driving_cell $< | $(GRADE_SDC) > $@.part
+	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
 
 $(STAMPS)/views.stamp: $(STAMPS)/6_final.stamp FORCE
 	@scripts/stamp.sh $@ $< $(LAYOUT_VIEWS) $(LAYOUT_SDC)
@@ -224,10 +254,21 @@ $(HANDOFF)/$(LAYOUT_DESIGN)_ff.lib: $(STAMPS)/views.stamp $(BUILD)/6_final.odb $
 	$(call layout_step,views_ff,$(LAYOUT_ENV) SDC=$(HANDOFF_SDC) VIEW=liberty VIEW_CORNER=fast VIEW_FILE=$@ \
 	  $(LAYOUT_RUN) $(LAYOUT_VIEWS))
 
+# Tabulate the clock at each port's own registers, each corner alone as its Liberty model is
+$(PORT_CLOCKS)_ss.tsv: $(STAMPS)/views.stamp $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(HANDOFF_SDC)
+	@mkdir -p $(@D)
+	$(call layout_step,views_ports_ss,$(LAYOUT_ENV) SDC=$(HANDOFF_SDC) VIEW=ports VIEW_CORNER=slow VIEW_FILE=$@ \
+	  $(LAYOUT_RUN) $(LAYOUT_VIEWS))
+
+$(PORT_CLOCKS)_ff.tsv: $(STAMPS)/views.stamp $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(HANDOFF_SDC)
+	@mkdir -p $(@D)
+	$(call layout_step,views_ports_ff,$(LAYOUT_ENV) SDC=$(HANDOFF_SDC) VIEW=ports VIEW_CORNER=fast VIEW_FILE=$@ \
+	  $(LAYOUT_RUN) $(LAYOUT_VIEWS))
+
 # Readings of the final layout: scan links, each repair stage's hold estimate
 # against sign-off's, and the east band's units; they read the fast corner's
 # parasitics of the last sign-off run, so run them after `make signoff`
-READING_SPEF ?= build/signoff/$(LAYOUT_DESIGN)/parasitics/FF.spef
+READING_SPEF ?= build/signoff/$(NAME)/parasitics/FF.spef
 READING_RUN = $(LAYOUT_ENV) READING_SPEF=$(READING_SPEF) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/readings.tcl
 
 .PHONY: readings
@@ -236,3 +277,18 @@ readings: $(BUILD)/6_final.odb
 	$(call layout_step,readings_scan,READING=scan $(READING_RUN))
 	$(call layout_step,readings_correlation,READING=correlation $(READING_RUN))
 	$(call layout_step,readings_units,READING=units $(READING_RUN))
+
+# Setup readings of a layout at the grade's period: READING_STAGE names the
+# database, READING_SPEF_DIR optionally a sign-off run's parasitics folder, and
+# READING_REPAIR=1 adds the trials of LVT sizing and SLVT moves
+READING_STAGE ?= 2_1_global
+READING_LABEL ?= $(READING_STAGE)
+READING_SPEF_DIR ?=
+READING_REPAIR ?= 0
+GRADE_READING_RUN = $(LAYOUT_ENV) READING_STAGE=$(READING_STAGE) READING_LABEL=$(READING_LABEL) \
+  READING_SPEF_DIR=$(READING_SPEF_DIR) READING_REPAIR=$(READING_REPAIR) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/grade_readings.tcl
+
+.PHONY: grade-readings
+grade-readings:
+	@test -f $(BUILD)/$(READING_STAGE).odb || { echo "readings: $(BUILD)/$(READING_STAGE).odb is missing"; exit 1; }
+	$(call layout_step,grade_readings_$(READING_LABEL),$(GRADE_READING_RUN))

@@ -1,6 +1,6 @@
 # Register cloning and the project's own checks
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BUILD)/checks
 CHECK_MODELS := models/fakeregfile_32x46.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_L.v
 
 # Limits of the specification
