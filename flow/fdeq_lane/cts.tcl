@@ -30,12 +30,12 @@ set macro_clock_levels_up 2
 set trunk_rule clock_trunk
 set trunk_layers {M4 M5 M6 M7}
 
-# Balance of the configuration clock at the crossing registers, in ps
+# Balance of the configuration clock at the crossing registers
 #
 # A chain of buffers at the clk_cfg port delays its small tree to the latency
 # of the clk_core tree. This stage sets the chain on placement estimates, and
-# the routing stage sets its final length on extracted wires.
-set crossing_limit 30
+# the routing stage sets its final length on extracted wires. The limit and the
+# cells that trim the chain's end are the grade's (setup.tcl).
 set crossing_delay_cell BUFx4_ASAP7_75t_L
 set crossing_most_buffers 24
 
@@ -140,9 +140,25 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corner_slack cts
 
-# Report both clocks
-write_clock_report $report_dir/3_cts_clocks.txt cts $core_clock_name $config_clock_name $crossing \
-  [macro_clock_pins $kit_macro_masters $macro_clock_pin_names] $crossing_limit
+# Trim the chain's end where whole buffers leave the slow corner over the limit
+#
+# Legalization and the repair move the gap by a few ps, so the trim comes after
+# them, and the stage ends on the gap that it aimed at.
+set config_pins [dict get $crossing $config_clock_name]
+set core_pins [dict get $crossing $core_clock_name]
+if {[llength $crossing_trim_cells] > 0 && abs([dict get [crossing_gaps $config_pins $core_pins] slow]) > $crossing_limit} {
+  trim_delay_chain $config_clock_name $crossing_trim_cells $config_pins $core_pins slow $crossing_limit
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_corner_slack cts
+}
+
+# Report both clocks and the paths between them
+set gaps [write_clock_report $report_dir/3_cts_clocks.txt cts $core_clock_name $config_clock_name $crossing \
+  [macro_clock_pins $kit_macro_masters $macro_clock_pin_names] $crossing_limit]
+check_crossing_gap cts $gaps slow $crossing_limit
+write_crossing_report $report_dir/3_cts_crossings.txt cts $core_clock_name $config_clock_name
 foreach corner $timing_corners {
   report_clock_latency -scenes $corner
   report_clock_skew -scenes $corner

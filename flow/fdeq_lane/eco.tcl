@@ -13,6 +13,9 @@ set eco_hold_floor 10
 # Hold above the aim, in ps, at which a buffer of an earlier repair is taken out
 set eco_hold_surplus 20
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+if {$eco_vt_aim ne ""} {
+  lappend filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Read the parasitics of a sign-off run where one is named, else extract the routed wires
@@ -40,7 +43,7 @@ proc eco_misses {} {
   foreach corner $::timing_corners {
     set setup [worst_slack -max -corner $corner]
     set hold [worst_slack -min -corner $corner]
-    if {$setup < 0} {
+    if {$setup < 0 || ($::eco_vt_aim ne "" && $setup < $::eco_vt_aim)} {
       lappend misses [format "setup at %s %.1f ps" $corner $setup]
     }
     if {$hold < $::eco_hold_floor} {
@@ -90,6 +93,19 @@ puts "eco: [llength $surplus] hold buffers taken out, each with over [expr {$eco
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Move cells of the paths under the grade's aim to SLVT, and back where the slack allows
+#
+# The cap keeps room for nothing after this stage but a share held in hand.
+if {$eco_vt_aim ne ""} {
+  lassign [vt_counts] counts units
+  set vt_budget [expr {int(floor([dict get $counts cells] * ($slvt_limit_pct - $eco_vt_room_pct) / 100.0)) \
+    - [dict get $counts SL]}]
+  puts [format "eco: SLVT budget %d cells, up to %s%% less %s%% in hand" $vt_budget $slvt_limit_pct $eco_vt_room_pct]
+  swap_to_slvt $eco_vt_aim $vt_budget
+  restore_lvt $eco_vt_aim $eco_vt_restore_margin
+  report_corner_slack eco
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1

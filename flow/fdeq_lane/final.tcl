@@ -3,8 +3,6 @@
 set extraction_rules $platform_dir/rcx_patterns.rules
 set core_clock_name clk_core
 set config_clock_name clk_cfg
-set crossing_limit 30
-set slvt_limit_pct 28
 
 # Extract the routed wires and time both corners on them
 extract_parasitics -ext_model_file $extraction_rules
@@ -21,10 +19,12 @@ foreach corner $timing_corners {
 }
 puts "final: the ten worst paths of each clock and corner are in $report_dir/6_final_setup_*.txt and 6_final_hold_*.txt"
 
-# Report both clocks at the crossing registers and the macros
+# Report both clocks at the crossing registers and the macros, and the paths between them
 set crossing [crossing_clock_pins $core_clock_name $config_clock_name]
-write_clock_report $report_dir/6_final_clocks.txt final $core_clock_name $config_clock_name $crossing \
-  [macro_clock_pins $kit_macro_masters {rclk wclk}] $crossing_limit
+set gaps [write_clock_report $report_dir/6_final_clocks.txt final $core_clock_name $config_clock_name $crossing \
+  [macro_clock_pins $kit_macro_masters {rclk wclk}] $crossing_limit]
+set crossing_within [check_crossing_gap final $gaps slow $crossing_limit]
+write_crossing_report $report_dir/6_final_crossings.txt final $core_clock_name $config_clock_name
 
 # Count the cells by threshold voltage, taps and fill aside
 set block [ord::get_db_block]
@@ -49,3 +49,8 @@ puts [format "final: %d cells and %d macros, %d SLVT cells (%.1f%%, limit %d%%)"
   $slvt_count [expr {100.0 * $slvt_count / $cell_count}] $slvt_limit_pct]
 report_design_area
 report_wire_length -summary
+
+# Stop where the grade holds its crossing limit, once every report is written
+if {!$crossing_within && $crossing_limit_stops_flow} {
+  error "final: the crossing registers are over the limit of $crossing_limit ps at slow"
+}

@@ -41,6 +41,16 @@ define_pdn_grid -name macros -macro -cells $kit_macro_masters -voltage_domains C
 add_pdn_stripe -grid macros -layer M5 -width $macro_m5_strap_width -pitch $macro_m5_strap_pitch -offset $macro_m5_strap_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# Where a grade asks for it, strengthen the grid over the macros with M6 and M7
+# straps of their own, joined down to M5 and up to the core's M8
+if {$macro_upper_straps ne ""} {
+  lassign $macro_upper_straps m6_width m6_pitch m7_width m7_pitch
+  add_pdn_stripe -grid macros -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4.0}]
+  add_pdn_stripe -grid macros -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4.0}]
+  add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+  add_pdn_connect -grid macros -layers {M7 M8}
+}
 pdngen
 
 # Report the supply pins for the sign-off sources

@@ -49,10 +49,23 @@ detailed_route -output_drc $report_dir/4_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 
+# Route the changed delay chain again and read its extracted wires; returns the violations left
+proc route_chain_again {} {
+  detailed_route -output_drc $::report_dir/4_route_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "route: $violations violations after routing the new chain"
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/4_route_balance.spef
+  read_spef $::build_dir/4_route_balance.spef
+  return $violations
+}
+
 # Balance the configuration clock's delay chain against the core clock on
 # extracted wires, since the estimates of the tree stage price the long core
 # clock trunk higher than extraction does
 set crossing [crossing_clock_pins $core_clock_name $config_clock_name]
+set config_pins [dict get $crossing $config_clock_name]
+set core_pins [dict get $crossing $core_clock_name]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/4_route_balance.spef
 read_spef $build_dir/4_route_balance.spef
@@ -61,26 +74,33 @@ if {[llength $chain] > 0} {
   lassign [[lindex $chain 0] getLocation] chain_x chain_y
   set chain_location [list [microns $chain_x] [microns $chain_y]]
   global_route -start_incremental
-  set chain_changed [balance_delay_chain $config_clock_name $crossing_delay_cell [dict get $crossing $config_clock_name] \
-    [dict get $crossing $core_clock_name] $chain_location $crossing_most_buffers]
+  set chain_changed [balance_delay_chain $config_clock_name $crossing_delay_cell $config_pins $core_pins \
+    $chain_location $crossing_most_buffers]
   if {$chain_changed} {
     detailed_placement
   }
   global_route -end_incremental
   if {$chain_changed} {
-    detailed_route -output_drc $report_dir/4_route_drc.rpt -verbose 1
-    set violations [detailed_route_num_drvs]
-    puts "route: $violations violations after routing the new chain"
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/4_route_balance.spef
-    read_spef $build_dir/4_route_balance.spef
-    foreach corner $timing_corners {
-      set gap [expr {[lindex [clock_latency_summary [dict get $crossing $config_clock_name] $corner] 1] - \
-        [lindex [clock_latency_summary [dict get $crossing $core_clock_name] $corner] 1]}]
-      puts [format "route: %s, %s %.1f ps from %s at the crossing registers" $corner $config_clock_name $gap $core_clock_name]
-    }
+    set violations [route_chain_again]
+  }
+
+  # Trim the chain's end where whole buffers leave the slow corner over the limit
+  if {[llength $crossing_trim_cells] > 0 && abs([dict get [crossing_gaps $config_pins $core_pins] slow]) > $crossing_limit} {
+    global_route -start_incremental
+    trim_delay_chain $config_clock_name $crossing_trim_cells $config_pins $core_pins slow $crossing_limit
+    detailed_placement
+    global_route -end_incremental
+    set violations [route_chain_again]
   }
 }
+
+# Check the crossing on the extracted wires
+set gaps [crossing_gaps $config_pins $core_pins]
+dict for {corner gap} $gaps {
+  puts [format "route: %s, %s %.1f ps from %s at the crossing registers" $corner $config_clock_name $gap $core_clock_name]
+}
+check_crossing_gap route $gaps slow $crossing_limit
+
 if {$violations > 0} {
   error "route: $violations routing violations left"
 }

@@ -100,6 +100,9 @@ set macro_m5_strap_width 0.216
 set macro_m5_strap_pitch 1.0
 set macro_m5_strap_offset 0.4
 set m6_m7_cut_pitch {0.34 0.08}
+
+# Straps of the macro grid on M6 and M7 (width and pitch of each), none in this grade
+set macro_upper_straps ""
 set m8_m9_cut_pitch 0.114
 
 # Scan
@@ -120,3 +123,43 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 
 # Setup margin of the placement repair, in ps, for the clock tree and routing still to come
 set place_setup_margin 20
+
+# Threshold flavours: the specification's SLVT cap, in percent of the cells
+#
+# Every repair places LVT cells. Where a grade names an aim, the ECO stage moves
+# cells of the paths under it to SLVT and back where the slack allows.
+set slvt_limit_pct 28
+set eco_vt_aim ""
+set eco_vt_restore_margin 12
+set eco_vt_room_pct 3
+
+# Speed grade
+#
+# Every value above is the 1.125 GHz grade's. The 1.25 GHz grade keeps the
+# outline, pins, grid pitches and clock plan, and changes only what follows.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1125}]
+set grade_name [expr {[info exists ::env(GRADE_NAME)] ? $::env(GRADE_NAME) : "fdeq_lane"}]
+
+# Crossing balance: limit at SS in ps, whether a miss stops the final stage, and the chain's trim cells
+set crossing_limit 30
+set crossing_limit_stops_flow 0
+set crossing_trim_cells {}
+if {$grade eq "1250"} {
+  set macro_power_mw {fakeregfile_64x64 3.34 fakeregfile_32x46 2.23}
+
+  # Synthesis at 800 ps and LVT repairs met the period with 15 ps on extracted
+  # wires; SLVT on the paths under 30 ps, the margin that release 1.1 kept on
+  # the same wires, costs a few hundred cells (trials of run r13)
+  set eco_vt_aim 30
+
+  # The drop peaked over the reorder banks, which draw 9 mW each on 6 by 17 um;
+  # M6 and M7 straps of their own there took the estimate down by 0.2 points
+  set macro_upper_straps {0.16 1.08 0.288 2.0}
+
+  # The crossing paths keep about 18 ps of setup at 800 ps, less than one BUFx4
+  # of the delay chain at SS, so the chain's end is trimmed with smaller cells
+  set crossing_limit 8
+  set crossing_limit_stops_flow 1
+  set crossing_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L}
+}

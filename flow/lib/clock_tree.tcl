@@ -256,7 +256,10 @@ proc macro_clock_pins {masters pins} {
 # Write the latencies of both clocks at their registers, at the crossing and at the macros
 #
 # Each line gives count, mean, least and most latency and their spread, in ps.
+# Returns the gap of each corner, the configuration clock's latency less the
+# core clock's at the crossing registers.
 proc write_clock_report {file_name stage core_clock config_clock crossing macro_pins limit} {
+  set gaps [dict create]
   set report [open $file_name w]
   puts $report "# $stage: clock latency at register clock pins, midway between early and late, in ps"
   puts $report "# set corner count mean least most spread"
@@ -271,6 +274,7 @@ proc write_clock_report {file_name stage core_clock config_clock crossing macro_
     lassign [clock_latency_summary $macro_pins $corner] count mean least most
     puts $report [format "macros %s %d %.1f %.1f %.1f %.1f" $corner $count $mean $least $most [expr {$most - $least}]]
     set gap [expr {$means($config_clock,crossing) - $means($core_clock,crossing)}]
+    dict set gaps $corner $gap
     puts $report [format "crossing_gap %s %.1f (limit %s)" $corner $gap $limit]
     puts [format "%s: %s, %s %.1f ps and %s %.1f ps at the crossing registers, %.1f ps apart (limit %s ps)" $stage $corner \
       $core_clock $means($core_clock,crossing) $config_clock $means($config_clock,crossing) $gap $limit]
@@ -279,6 +283,7 @@ proc write_clock_report {file_name stage core_clock config_clock crossing macro_
   }
   close $report
   puts "$stage: clock latencies are in $file_name"
+  return $gaps
 }
 
 # List the buffers of a clock's delay chain, from its port outward
@@ -349,4 +354,169 @@ proc balance_delay_chain {port cell pins other_pins location most_buffers} {
   puts [format "clock: %s chain set from %d to %d buffers, %.1f ps from the other clock expected at the worse corner" \
     $port $count $best $best_gap]
   return 1
+}
+
+# Give the mean latency of clock pins at each corner
+proc corner_latencies {pins} {
+  set latencies [dict create]
+  foreach corner $::timing_corners {
+    dict set latencies $corner [lindex [clock_latency_summary $pins $corner] 1]
+  }
+  return $latencies
+}
+
+# Give the gap of some clock pins behind others at each corner, in ps
+proc crossing_gaps {pins other_pins} {
+  set gaps [dict create]
+  set other [corner_latencies $other_pins]
+  dict for {corner latency} [corner_latencies $pins] {
+    dict set gaps $corner [expr {$latency - [dict get $other $corner]}]
+  }
+  return $gaps
+}
+
+# Say whether the gap at a corner is within the limit; returns 1 if it is
+proc check_crossing_gap {stage gaps corner limit} {
+  set gap [dict get $gaps $corner]
+  if {abs($gap) > $limit} {
+    puts [format "%s: FAIL: crossing registers %.1f ps apart at %s, over the limit of %s ps" $stage $gap $corner $limit]
+    return 0
+  }
+  puts [format "%s: crossing registers %.1f ps apart at %s, within the limit of %s ps" $stage $gap $corner $limit]
+  return 1
+}
+
+# List the load pins of an instance's output
+proc output_loads {name} {
+  set loads {}
+  set net [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $loads
+}
+
+# Trim the end of a clock's delay chain finer than one of its buffers: give the
+# last buffer one of the trim cells and add at most one after it, whichever
+# brings the gap at the corner nearest zero while the other corners' gaps stay
+# within the limit or no further out than they were. The trials leave the
+# chain's end to be placed and routed again, even where it keeps its cells.
+#
+# Each choice is timed on placement estimates, and its change is added to the
+# gap measured on the wires at hand, which the trial cells do not have.
+proc trim_delay_chain {port cells pins other_pins corner limit} {
+  foreach cell $cells {
+    if {[get_lib_cells -quiet */$cell] eq ""} {
+      error "clock: the trim cell $cell is not in the libraries"
+    }
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $cell]} {
+        error "clock: the trim cell $cell is kept from use by $pattern"
+      }
+    }
+  }
+  set chain [clock_delay_chain $port]
+  if {[llength $chain] == 0} {
+    error "clock: $port has no delay chain to trim"
+  }
+  set last [lindex $chain end]
+  set last_name [$last getName]
+  set last_cell [[$last getMaster] getName]
+  lassign [$last getLocation] x y
+  set location [list [microns $x] [microns $y]]
+  set present [crossing_gaps $pins $other_pins]
+
+  # Time every end of the chain against the present one
+  estimate_parasitics -placement
+  set base [corner_latencies $pins]
+  set best ""
+  foreach cell $cells {
+    replace_cell [get_cells $last_name] $cell
+    foreach added [concat [list {}] $cells] {
+      if {$added ne ""} {
+        set buffer [insert_buffer -buffer_cell $added -load_pins [output_loads $last_name] -location $location \
+          -buffer_name ${port}_trial -net_name ${port}_trial]
+      }
+      estimate_parasitics -placement
+      set allowed 1
+      dict for {trial_corner latency} [corner_latencies $pins] {
+        set expected($trial_corner) [expr {[dict get $present $trial_corner] + $latency - [dict get $base $trial_corner]}]
+        set bound [expr {max($limit, abs([dict get $present $trial_corner]))}]
+        if {$trial_corner ne $corner && abs($expected($trial_corner)) > $bound} {
+          set allowed 0
+        }
+      }
+      if {$added ne ""} {
+        remove_buffers [get_cells [get_full_name $buffer]]
+      }
+      if {$allowed && ($best eq "" || abs($expected($corner)) < $best_gap - 0.05)} {
+        set best [list $cell $added]
+        set best_gap [expr {abs($expected($corner))}]
+        array set best_expected [array get expected]
+      }
+    }
+  }
+  if {$best eq ""} {
+    set best [list $last_cell {}]
+  }
+
+  # Put the best end in place
+  lassign $best cell added
+  replace_cell [get_cells $last_name] $cell
+  set change "keeps $last_cell at its end"
+  if {$cell ne $last_cell} {
+    set change "takes $cell for $last_cell at its end"
+  }
+  if {$added ne ""} {
+    insert_buffer -buffer_cell $added -load_pins [output_loads $last_name] -location $location \
+      -buffer_name ${port}_delay -net_name ${port}_delay
+    append change " and adds $added after it"
+  }
+  estimate_parasitics -placement
+  set expected_text {}
+  foreach trial_corner $::timing_corners {
+    if {[info exists best_expected($trial_corner)]} {
+      lappend expected_text [format "%.1f ps at %s (was %.1f)" $best_expected($trial_corner) $trial_corner \
+        [dict get $present $trial_corner]]
+    }
+  }
+  puts "clock: $port chain [llength $chain] long $change, expected [join $expected_text {, }]"
+}
+
+# Write the worst setup and hold slack of the paths between two clocks, both
+# ways, at each corner, one line each
+proc write_crossing_report {file_name stage clock_a clock_b} {
+  set report [open $file_name w]
+  puts $report "# $stage: paths between $clock_a and $clock_b, worst slack in ps"
+  foreach corner $::timing_corners {
+    foreach {launch capture} [list $clock_a $clock_b $clock_b $clock_a] {
+      foreach {check kind} {max setup min hold} {
+        set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $check \
+          -scenes $corner -group_path_count 100000 -endpoint_path_count 1]
+        if {[llength $paths] == 0} {
+          close $report
+          error "$stage: no $kind path from $launch to $capture at $corner"
+        }
+        set worst ""
+        set failing 0
+        foreach path $paths {
+          set slack [get_property $path slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+          if {$slack < 0.0} {
+            incr failing
+          }
+        }
+        set line [format "%s %s to %s %s: %d endpoints, worst slack %.1f ps, %d negative" \
+          $corner $launch $capture $kind [llength $paths] $worst $failing]
+        puts $report $line
+        puts "$stage: $line"
+      }
+    }
+  }
+  close $report
+  puts "$stage: crossing slacks are in $file_name"
 }

@@ -8,6 +8,8 @@ file mkdir $report_dir
 
 source $flow_dir/lib/kit.tcl
 source $flow_dir/$design/setup.tcl
+source $flow_dir/lib/units.tcl
+source $flow_dir/lib/vt_swap.tcl
 set_thread_count $::env(THREADS)
 set stage_start [clock milliseconds]
 
@@ -33,6 +35,7 @@ proc load_stage {name} {
 
 # Write the database and the DEF of a stage
 proc save_stage {name} {
+  report_vt_share $name $::slvt_limit_pct
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
   set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
