@@ -7,7 +7,10 @@ fixed. Each row gives a fault that was shown with a failing case, the fix now
 in the plan, and the testbench run or flow check that covers it. Testbench runs
 are named by their plusarg. DR-11 to DR-13 come from a second check of the plan
 against worked cases, made after the first sign-off. Each of them was run on
-the design as it then stood, and run r07 records the outcome.
+the design as it then stood, and run r07 records the outcome. DR-14 to DR-18
+come from a check of the plan of the 1.25 GHz grade, ``fdeq_lane_1250``,
+against the requirements and the records of release 1.1. Runs r12 to r14
+record their cover.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +181,76 @@ the design as it then stood, and run r07 records the outcome.
      - ``+test=matrix`` makes that change with the two staging writes blocks
        apart, and checks every block bit-exact against the whole old or the
        whole new matrix.
+   * - DR-14
+     - The stages that fail at 800 ps (rotators, weighting stages 4 to 6) lie
+       upstream of ``iq_matrix``. A pipeline stage added there moves the
+       block's matrix copy from T + 140 to T + 141 and the latency from 144 to
+       145. The interface specifies the copy at T + 140, the locked bench
+       holds it there, and the matrix run fails.
+     - serious
+     - A stage added for the grade keeps every schedule seen at the ports
+       (page sampling at T + 69, matrix copy at T + 140), with its strobes
+       taken from a token the right number of cycles earlier, and only the
+       output latency may change. The readings of run r12 called for no
+       stage: the grade synthesized at its own period and closed in layout
+       with the RTL as released, so both grades share one RTL, one schedule
+       and a latency of 144 cycles.
+     - The locked bench, ``+test=matrix`` and ``+test=swap`` among its runs,
+       passes at the grade's period in sign-off's ``bench`` check and in CI
+       (``ci-signoff@1250``), and the grade's sign-off records the latency
+       (run r14).
+   * - DR-15
+     - Core-to-cfg setup was +107.2 ps at 888.89 ps with ``clk_cfg`` 2.4 ps
+       from ``clk_core``, which leaves about +18 ps at 800 ps. The clock tree
+       stage accepted up to 30 ps between the two trees at the crossing
+       registers, and its delay chain stops within half a BUFx4 step (14 to
+       20 ps at FF, more at SS). A legal tree 15 to 30 ps off ends at +3 to
+       -12 ps.
+     - serious
+     - At the grade the two trees are balanced within 8 ps at SS at the
+       crossing registers. The clock tree and routing stages trim the end of
+       the ``clk_cfg`` delay chain with smaller buffers where a whole buffer
+       is too coarse, the final stage stops on a gap over 8 ps, and the clock
+       tree and final stages report the crossing slack both ways.
+     - The crossing reports of the clock tree and final stages
+       (``reports/3_cts_crossings.txt``, ``6_final_crossings.txt``) in runs
+       r13 and r14, a run with a limit of 0.5 ps that stopped at every stage
+       (run r13), and sign-off's ``crossings`` and ``slack`` checks in both
+       modes.
+   * - DR-16
+     - The slowest path of release 1.1 (799.0 ps) had +34.6 ps of slack at
+       888.89 ps, so at 800 ps every endpoint with less than 89 ps fails:
+       16 of the 24 arithmetic stages, 18 with a +10 ps aim, and control
+       registers such as the inverse transform's swap lines.
+     - serious
+     - The readings cover every endpoint with less than 89 ps in release
+       1.1, control registers included, and the decision on an added stage
+       is taken from that count.
+     - Run r12 tables the endpoints of the 1.1 layout timed at 800 ps by
+       unit and stage (662 fail, 736 under the aim), the SLVT cells that
+       would close them (2,058, 4.9%), and the grade's own layout before any
+       change. The grade's stage balance table is in run r14.
+   * - DR-17
+     - A rotator's two stages hold about 1,440 ps of logic. Split three ways,
+       each holds about 555 ps, while the other stages close at 735 to
+       745 ps, so the spread is 180 to 190 ps against the limit of 160 ps.
+     - serious
+     - A cut chosen for the grade is rebalanced by moving logic across
+       neighbouring stages, and the 160 ps spread is checked at placement
+       before the cut is kept. No cut was needed (DR-14), so the grade keeps
+       the stages of release 1.1.
+     - The stage balance check at the grade's period on the routed layout,
+       ``check-stages`` in the grade's own checks (run r14).
+   * - DR-18
+     - Every power group scales with the clock (cells 20.6 mW, register file
+       tables 49.6 mW, the specified macro figures 20.0 to 22.3 mW), about
+       100 mW before SLVT leakage, which puts the drop near 1.96% on VDD
+       against the limit of 2%.
+     - minor
+     - The grade's grid is strengthened below M9 where the drop map shows the
+       need: the drop peaked over the reorder banks, so the grade's macro
+       grid adds M6 and M7 straps over the register files. The integration
+       notes give the drop and the current per M9 strap of each grade.
+     - Sign-off's ``ir`` check of the grade, the power split by group and the
+       current per feed point (``make report-power``, ``make report-straps``)
+       in runs r12 to r14.

@@ -840,4 +840,114 @@ Threshold voltage
 -----------------
 
 LVT is the base threshold voltage. SLVT is used only where timing repair needs
-it, and is planned at 20% of cells or less, against the limit of 28%.
+it, and is planned at 20% of cells or less, against the limit of 28%. The
+1.125 GHz grade uses none. The 1.25 GHz grade moves cells of its slowest paths
+to SLVT in the ECO stage (The 1.25 GHz grade).
+
+
+The 1.25 GHz grade
+==================
+
+The module DSP has a faster grade for a higher symbol rate: the same 96 lanes,
+stacked at the same pitch, with ``clk_core`` at 1.25 GHz. That grade of the
+lane is ``fdeq_lane_1250``. It keeps the outline, the pins and the port
+budgets of release 1.1, so that either grade drops into the same stack, and
+every figure of this plan that the table below does not change holds for it.
+The 1.125 GHz grade, ``fdeq_lane``, stays as released in 1.1.
+
+Specification
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - ``fdeq_lane_1250``
+   * - ``clk_core``
+     - 1.25 GHz (800.0 ps) at SS, 0.63 V, 100 °C; setup uncertainty 27 ps,
+       hold 8 ps; hold also at FF
+   * - ``clk_cfg``
+     - 625 MHz (1,600 ps), ``clk_core`` divided by two at the top,
+       synchronous, with the 30 ps port skew allowance of 1.1
+   * - Scan shift
+     - 100 MHz; full scan, synchronous reset and clock gating as in 1.1
+   * - Port budgets
+     - unchanged in ps, since they come from the column's wiring: sample
+       inputs 445 ps, outputs 355 ps, AXI4-Lite 800 ps in and out on
+       ``clk_cfg``, the other ports as in 1.1
+   * - Outline, pins, layers
+     - unchanged: die 306.18 x 51.03 um, inputs and AXI4-Lite west, outputs
+       east, none north or south, signals M1 to M7, power M8 and M9
+   * - Static IR drop
+     - within 2% per rail, with the register files at 3.34 mW (64x64) and
+       2.23 mW (32x46), the 1.125 GHz figures scaled by the clock ratio
+   * - SLVT
+     - at most 28% of cells; LVT unrestricted
+   * - Function
+     - latency constant and at most 184 cycles, weighting slice at most 9
+       register stages, 1.5 samples per cycle, bit-exact against the model
+   * - Stage balance
+     - slowest minus fastest arithmetic stage under 20% of the period,
+       160 ps, routed at SS
+
+The limits are locked as ``signoff/fdeq_lane_1250.limits.toml``, which
+``signoff/fdeq_lane_1250.toml`` includes. You choose the grade at build time:
+``make signoff GRADE=1250`` builds into ``build/fdeq_lane_1250``, and the
+default build stays the 1.125 GHz grade in ``build/fdeq_lane``. The grade's
+design description, ``designs/fdeq_lane_1250.json``, gives the clocks, and
+make passes the period to every SDC reader as ``CORE_PERIOD_PS``.
+
+Closure
+-------
+
+The grade has the RTL, the floorplan, the data-flow order and the clock plan
+of release 1.1. The readings of run r12 decided what changes.
+
+* The 1.1 layout timed at 800 ps misses by 54.8 ps, with 662 endpoints
+  failing in 17 of the 24 arithmetic stages and in the control registers of
+  ``iq_matrix``, ``inv_fft`` and ``cfg_core``. Its paths are 21 cells long, almost all cell delay, at drive
+  strength 1 or 2. LVT sizing alone gains 6.8 ps. SLVT on 2,058 cells (4.9%)
+  closes every endpoint to 10 ps.
+* Synthesized at its own period, the grade holds 40,131 cells (38,303 at
+  888.89 ps) and misses by 7.6 ps at global placement in 15 endpoints. The
+  placement stage's LVT repair closes it, and the 1.1 flow as it stands ends
+  at +19.5 ps of setup at SS in sign-off.
+* No stage therefore needs a cut, and the grade keeps the RTL as released.
+  The schedule seen at the ports (page sampling at T + 69, matrix copy at
+  T + 140) and the latency of 144 cycles are those of 1.1 (DR-14, DR-17).
+
+The layout flow then differs from 1.1 in four settings of the grade, all in
+the grade's block of ``flow/fdeq_lane/setup.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Setting
+     - Grade 1250
+   * - Synthesis
+     - at 800 ps, LVT, as every repair
+   * - SLVT
+     - the ECO stage moves the slowest cells of every path under 30 ps at SS
+       on extracted wires to SLVT, then moves back to LVT each one with over
+       42 ps of slack, and again to SLVT what a path then needs. 30 ps is the
+       setup margin that release 1.1 kept on the same wires. The cap leaves
+       3% of the cells in hand, and every stage reports the SLVT share by
+       unit.
+   * - Crossing balance
+     - the ``clk_cfg`` delay chain is trimmed with BUFx2 to BUFx6f cells
+       until the two trees meet within 8 ps at SS at the crossing registers,
+       and the final stage stops on a larger gap (DR-15). The clock tree and
+       final stages report the crossing slack both ways.
+   * - Macro grid
+     - M6 straps of 0.16 um at a 1.08 um pitch and M7 straps of 0.288 um at
+       a 2.0 um pitch over every macro and its halo, joined to M5 below and
+       to the core's M8 above (DR-18)
+
+The register files keep their clock two tree levels ahead of the registers.
+At 800 ps their inputs keep over 150 ps of setup at SS and their read paths
+over 380 ps of setup and 150 ps of hold (run r12), so the lead of about 27 ps
+at FF still costs nothing. Hold is repaired once, in the ECO stage, to
+10 ps: on the grade's layout extraction reads every endpoint under 40 ps of
+hold within 4.8 ps of sign-off (run r14), as 1.1's did within 4.3 ps.
