@@ -65,8 +65,9 @@ only its differences count. The release layout is r14.
        extracted wires (+29.1 ps in r11); commit f15f054
      - 216 SLVT cells (0.5%), setup +29.8 ps, hold +11.3 ps, 44,642 cells.
        Sign-off passed every check but the record, which had no rows of the
-       grade yet: setup +36.8 ps at SS, hold +15.2 ps at FF, drop 1.39% on
-       VDD and 1.41% on VSS, power 100.9 mW. The grade's 8 own checks and 8
+       grade yet: setup +33.9 ps at SS, hold +10.9 ps at FF, drop 1.39% on
+       VDD and 1.41% on VSS, power 100.9 mW. H is the layout of the release
+       (r14), byte for byte. The grade's 8 own checks and 8
        self-tests passed (stage spread 75.2 ps against 160), and so did the
        hand-off views.
 
