@@ -140,39 +140,55 @@ input is driven by a ``BUFx2_ASAP7_75t_L``, and every output drives 4 fF.
 
 The Liberty models give setup and clock-to-output times from the clock ports,
 so they include the lane's clock insertion delay. The view summary of
-``make handoff`` (``build/fdeq_lane/reports/views.txt``) refers the largest
-of each to the clock at the registers and compares it with what the budget
-leaves inside the lane.
+``make handoff`` (``build/NAME/reports/views.txt``) reads each arc at the
+conditions that the top gives: 4 fF on each output beyond the pin's own
+capacitance, a 60 ps edge at the clock ports (sign-off's limit for ASAP7 clock
+pins) and the edge of the specified BUFx2 driver at the inputs, 34 ps at SS
+and 17 ps at FF. It refers each port's value to the clock arrival at that
+port's own registers, which a views session of each corner tables
+(``reports/port_clocks_ss.tsv``, ``_ff.tsv``), and compares it with what the
+budget leaves inside the lane. Releases 1.0 and 1.1 referred every value to
+the earliest clock in the model, that of the register files, which read
+``out_*`` about 90 ps pessimistic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 30 14 14 14 14 14
 
-   * - Largest value, run r11
-     - SS
-     - FF
-     - Left inside the lane
+   * - Largest value from the port's own registers, run r14
+     - 1125 SS
+     - 1125 FF
+     - 1250 SS
+     - 1250 FF
+     - Left inside, 1125 and 1250
    * - ``in_*`` and ``rst_core_n`` setup
-     - 253.1 ps
-     - 149.5 ps
-     - 443.9 ps
+     - 153.2 ps
+     - 80.7 ps
+     - 234.0 ps
+     - 120.7 ps
+     - 443.9 and 355.0 ps
    * - ``out_*`` clock to output
-     - 511.3 ps
-     - 262.6 ps
-     - 533.9 ps
+     - 214.2 ps
+     - 108.8 ps
+     - 220.2 ps
+     - 112.1 ps
+     - 533.9 and 445.0 ps
    * - ``s_axi_*`` setup
-     - 575.5 ps
-     - 320.3 ps
-     - 977.8 ps
+     - 532.1 ps
+     - 284.2 ps
+     - 523.3 ps
+     - 282.1 ps
+     - 977.8 and 800.0 ps
    * - ``s_axi_*`` clock to output
-     - 681.9 ps
-     - 368.4 ps
-     - 977.8 ps
+     - 416.5 ps
+     - 195.8 ps
+     - 426.9 ps
+     - 193.6 ps
+     - 977.8 and 800.0 ps
 
-The summary refers each value to the earliest clock arrival in the model,
-which since release 1.1 is that of the register files. For ``out_*`` at SS
-that reads about 90 ps more than the output registers' own clock-to-output;
-sign-off's slack check holds the real paths to their budgets.
+Sign-off's slack check holds the real paths to their budgets in both grades.
+The port budgets are the same in ps for both grades, since they come from the
+column's wiring.
 
 .. list-table::
    :header-rows: 1
@@ -214,35 +230,66 @@ share is what the lane leaves.
 
 The lane's analysis feeds each rail at the middle of each of its 38 M9 straps
 per rail, with the workload's activity. Each register file counts at its
-Liberty power plus the specified 3.0 mW (64x64) or 2.0 mW (32x46), which makes
-the figures near the macros pessimistic.
+Liberty power plus the specified figure: 3.0 mW (64x64) or 2.0 mW (32x46) at
+1.125 GHz, 3.34 and 2.23 mW at 1.25 GHz. That makes the figures near the
+macros pessimistic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 15 15 15
 
-   * - Figure (run r11)
-     - ``VDD``
-     - ``VSS``
+   * - Figure (run r14)
+     - 1125 ``VDD``
+     - 1125 ``VSS``
+     - 1250 ``VDD``
+     - 1250 ``VSS``
    * - Static IR drop of the lane, from the middle of its M9 straps
      - 1.76%
      - 1.53%
+     - 1.39%
+     - 1.41%
    * - Share left to the top, from the chip's supply to those points
      - 0.24%
      - 0.47%
+     - 0.61%
+     - 0.59%
+   * - Current per M9 feed point, mean
+     - 3.39 mA
+     - 3.39 mA
+     - 3.79 mA
+     - 3.79 mA
+   * - Current per M9 feed point, most
+     - 8.24 mA
+     - 8.67 mA
+     - 11.78 mA
+     - 11.01 mA
+   * - Current of the lane
+     - 128.8 mA
+     - 128.8 mA
+     - 144.1 mA
+     - 144.1 mA
 
-The lane's power in the functional workload is 90.2 mW at the typical corner
-(run r11), 69.6 mW of it in the eight register files as counted above. The
-record of r11 splits it by group of cells. If
+The lane's power in the functional workload at the typical corner is 90.2 mW
+at 1.125 GHz and 100.9 mW at 1.25 GHz (run r14), 69.6 and 77.2 mW of it in
+the eight register files as counted above. The records of r11 and r14 split it
+by group of cells. The current of each feed point comes from the segment
+currents of sign-off's drop analysis (``make report-straps``, which writes
+``build/NAME/reports/strap_currents.txt`` with a row for each strap). The
+feed points over the register file columns carry the most. The 1.25 GHz
+grade's grid has M6 and M7 straps of its own over the register files, so its
+drop is lower than the slower grade's, while its current is higher: size the
+top's grid for the 1.25 GHz figures where the two grades share a column. If
 your top feeds the M9 straps anywhere other than near their middles, rerun
-the lane's drop with your feed points (``[power]`` in ``signoff/fdeq_lane.toml``).
+the lane's drop with your feed points (``[power]`` in
+``signoff/fdeq_lane.toml`` or ``signoff/fdeq_lane_1250.toml``).
 
 
 Hand-off views
 ==============
 
 ``make signoff`` and then ``make handoff`` build every view from a clean
-checkout into ``build/fdeq_lane/handoff/``, with the file names
+checkout into ``build/fdeq_lane/handoff/``, and with ``GRADE=1250`` into
+``build/fdeq_lane_1250/handoff/``, with the file names
 ``fdeq_lane.gds``, ``fdeq_lane.lef``, ``fdeq_lane_ss.lib``,
 ``fdeq_lane_ff.lib``, ``fdeq_lane.v``, ``fdeq_lane.spef``,
 ``fdeq_lane.func.sdc`` and ``fdeq_lane.shift.sdc``. The GDS, netlist and SPEF
@@ -270,7 +317,8 @@ with its corner alone, on the extracted wires of the final layout.
    * - SPEF
      - parasitics extracted from the routed lane, for flat timing at the top
    * - SDC
-     - the lane's constraints, functional and scan shift modes
+     - the lane's constraints, functional and scan shift modes, with the
+       grade's period written in (``set core_period 800`` at 1.25 GHz)
 
 
 SRAM macros
@@ -301,7 +349,7 @@ a fixed schedule.
      - Limit
      - Plan
      - Measured
-   * - Latency, ``clk_core`` cycles
+   * - Latency, ``clk_core`` cycles, both grades
      - 184
      - 164
      - 144
@@ -311,10 +359,65 @@ The measured figure is the testbench's ``FIGURE latency_cycles``: the
 beat with ``out_block_start`` of the same block. The bench fails a run in
 which two blocks differ, and sign-off runs it on the RTL and on the final
 netlist. ``make check-latency`` runs the bench on the RTL and reads the figure
-of every run (runs r09 and r11). It equals the
+of every run (runs r09, r11 and, for both grades, r14). The two grades share
+the RTL, so the latency is 144 cycles of their own ``clk_core`` in each:
+160.0 ns at 1.125 GHz and 115.2 ns at 1.25 GHz. It equals the
 schedule in the plan. The plan's figure dates from before the RTL, whose
 transforms take fewer cycles than planned.
 
 Throughput is one block of 48 new samples every 32 cycles, 1.5 samples per
 cycle. The workload run measures it from the first output block start to one
 block period after the last, and reads exactly 1.5000 (runs r09 and r11).
+
+
+The 1.25 GHz grade
+==================
+
+``fdeq_lane_1250`` is the lane for the faster symbol rate, with ``clk_core`` at
+800 ps and ``clk_cfg`` at 1,600 ps. It has the outline, the pins, the pin
+order, the supply straps and the port budgets of ``fdeq_lane``, so either
+grade drops into the same stack and the same column wiring. The top chooses
+one grade for a whole column. The plan (The 1.25 GHz grade) gives the
+specification and how the layout closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure (run r14)
+     - ``fdeq_lane``
+     - ``fdeq_lane_1250``
+   * - ``clk_core``, ``clk_cfg``
+     - 888.89 ps, 1,777.78 ps
+     - 800.0 ps, 1,600.0 ps
+   * - Latency
+     - 144 cycles (160.0 ns)
+     - 144 cycles (115.2 ns)
+   * - Setup slack at SS, hold slack at FF
+     - +34.6 ps, +10.1 ps
+     - +33.9 ps, +10.9 ps
+   * - Clock insertion delay at SS, ``clk_core`` (model)
+     - 207.9 to 308.4 ps
+     - 239.2 to 338.1 ps
+   * - Trees apart at the crossing registers, SS
+     - 2.4 ps
+     - 3.9 ps
+   * - Workload power at TT
+     - 90.2 mW
+     - 100.9 mW
+   * - Static IR drop, VDD and VSS
+     - 1.76%, 1.53%
+     - 1.39%, 1.41%
+   * - Current per M9 feed point, mean and most
+     - 3.39 and 8.67 mA
+     - 3.79 and 11.78 mA
+   * - SLVT cells
+     - none
+     - 216 (0.48%)
+
+The grade's ``clk_cfg`` tree is held within 8 ps of ``clk_core`` at the
+crossing registers at SS, against 30 ps in the slower grade, and the port
+skew allowance of 30 ps between the two clock ports is the same. The views of
+each grade are written from its own layout: do not mix the LEF of one grade
+with the Liberty of the other, although the LEFs differ only in their
+obstructions.

@@ -7,6 +7,12 @@ The lane has a sample input on ``clk_core``, a corrected output on
 clock, and scan ports. The arithmetic, the latency and the internal schedule
 are in the plan (fdeq_lane plan).
 
+Both speed grades, ``fdeq_lane`` at 1.125 GHz and ``fdeq_lane_1250`` at
+1.25 GHz, have the ports, the register map and the schedule of this document,
+counted in cycles of their own ``clk_core``. The output latency is 144 cycles
+in both, and the schedule seen at the ports is the same: page sampling at
+T + 69 and the matrix copy at T + 140.
+
 
 Ports
 =====

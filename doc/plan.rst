@@ -906,13 +906,13 @@ of release 1.1. The readings of run r12 decided what changes.
 
 * The 1.1 layout timed at 800 ps misses by 54.8 ps, with 662 endpoints
   failing in 17 of the 24 arithmetic stages and in the control registers of
-  ``iq_matrix``, ``inv_fft`` and ``cfg_core``. Its paths are 21 cells long, almost all cell delay, at drive
-  strength 1 or 2. LVT sizing alone gains 6.8 ps. SLVT on 2,058 cells (4.9%)
-  closes every endpoint to 10 ps.
+  ``iq_matrix``, ``inv_fft`` and ``cfg_core``. Its paths are 21 cells long,
+  almost all cell delay, at drive strength 1 or 2. LVT sizing alone gains
+  6.8 ps. SLVT on 2,058 cells (4.9%) closes every endpoint to 10 ps.
 * Synthesized at its own period, the grade holds 40,131 cells (38,303 at
-  888.89 ps) and misses by 7.6 ps at global placement in 15 endpoints. The
-  placement stage's LVT repair closes it, and the 1.1 flow as it stands ends
-  at +19.5 ps of setup at SS in sign-off.
+  888.89 ps) and misses by 7.6 ps at global placement in 14 register
+  endpoints. The placement stage's LVT repair closes it, and the 1.1 flow as
+  it stands ends at +19.5 ps of setup at SS in sign-off.
 * No stage therefore needs a cut, and the grade keeps the RTL as released.
   The schedule seen at the ports (page sampling at T + 69, matrix copy at
   T + 140) and the latency of 144 cycles are those of 1.1 (DR-14, DR-17).

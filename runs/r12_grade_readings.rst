@@ -245,10 +245,11 @@ Synthesis at 800 ps gives 40,131 cells and 7,140.3 um² (38,303 and 6,942.9 at
 888.89 ps, ``tools/logs/synthesis_1250.txt``).
 
 At global placement the worst register endpoint misses by 7.6 ps (weighting
-stage 4, 13 of its 42 endpoints under 10 ps; inverse step 2 rotator products
--7.5 ps), with 15 endpoints failing, all LVT, 19.1 cells a path at strength 1
-(64%) and 2 (36%). ``scan_out[0]`` reads -91.7 ps, a port that the clock tree
-stage buffers; it ends at +161 ps in sign-off. The placement stage's LVT
+stage 4, with 42 endpoints under 10 ps and 13 failing; inverse step 2 rotator
+products -7.5 ps). 14 register endpoints fail, and the port ``scan_out[0]``,
+which reads -91.7 ps there and +161 ps in sign-off, once the later stages
+have repaired it. The failing paths are all LVT, 19.1 cells a path at
+strength 1 (64%) and 2 (36%). The placement stage's LVT
 repair (sizing, buffering, cell moves) took the worst slack from -13.7 to
 +21.4 ps against its 20 ps margin, and the 1.1 flow ended with 46,175 placed
 cells and no SLVT cell. The trial of SLVT moves at global placement needed

@@ -186,3 +186,75 @@ placed cell area, macros included, in um2.
      - 0
      - 0
      - 8,108
+   * - r12 release 1.1 layout timed at 800 ps (readings)
+     - readings on sign-off parasitics
+     - -54.8
+     - -20,437
+     -
+     -
+     -
+     - 8,108
+   * - r12 / r13 trial A, grade 1250 with the 1.1 flow
+     - final; partial sign-off
+     - +15.3; +19.5 (sign-off)
+     - 0
+     - +10.2; +9.7 (sign-off)
+     - 0
+     - 0
+     - 8,521
+   * - r13 trial C, M6 and M7 straps over the macros
+     - final
+     - +15.7
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 8,391
+   * - r13 trial D, core M7 straps at 2.0 um
+     - ECO stage, failed (no SLVT filler)
+     - -15.8 (routed)
+     - -304
+     - -51.7 (routed)
+     - 1,192 edges at first
+     - 0
+     - 8,274
+   * - r13 trial E, crossing trim within 8 ps
+     - final
+     - +16.7
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 8,391
+   * - r13 trial F, SLVT step at 25 ps
+     - final
+     - +25.0
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 8,391
+   * - r13 trial G, SLVT step at 35 ps
+     - final
+     - +34.8
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 8,391
+   * - r14 clean checkout, release 1.2, grade 1125
+     - sign-off, SIGNOFF PASS
+     - +34.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 8,108
+   * - r14 clean checkout, release 1.2, grade 1250 (trial H)
+     - sign-off, SIGNOFF PASS
+     - +33.9 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 0
+     - 8,391
