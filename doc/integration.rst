@@ -318,7 +318,9 @@ with its corner alone, on the extracted wires of the final layout.
      - parasitics extracted from the routed lane, for flat timing at the top
    * - SDC
      - the lane's constraints, functional and scan shift modes, with the
-       grade's period written in (``set core_period 800`` at 1.25 GHz)
+       grade's period written in (``set core_period 800`` at 1.25 GHz); an
+       environment variable ``CORE_PERIOD_PS`` still overrides it, so keep
+       that name out of your top's environment
 
 
 SRAM macros
