@@ -249,7 +249,8 @@ foreach choice $chosen {
 }
 global_connect
 
-# Rebuffer the new nets and legalize
+# Rebuffer the new nets and legalize, with the spare flops kept from the repairs
+hold_spare_flops
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -258,6 +259,7 @@ detailed_placement
 repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap -skip_size_down
 detailed_placement
 check_placement -verbose
+release_spare_flops
 estimate_parasitics -placement
 puts [format "clone: worst slack %.1f ps after cloning" [sta::worst_slack -max]]
 

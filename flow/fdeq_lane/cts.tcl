@@ -132,11 +132,13 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_corner_slack cts
 
-# Repair slew and load, then setup with both corners loaded
+# Repair slew and load, then setup with both corners loaded, the spare flops kept out
+hold_spare_flops
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
 detailed_placement
 check_placement -verbose
+release_spare_flops
 estimate_parasitics -placement
 report_corner_slack cts
 

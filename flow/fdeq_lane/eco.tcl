@@ -89,6 +89,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $surplus] > 0} {
   remove_buffers {*}$surplus
 }
+hold_spare_flops
 puts "eco: [llength $surplus] hold buffers taken out, each with over [expr {$eco_hold_margin + $eco_hold_surplus}] ps of hold at its output"
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
@@ -107,6 +108,7 @@ if {$eco_vt_aim ne ""} {
   report_corner_slack eco
 }
 detailed_placement
+release_spare_flops
 global_route -end_incremental
 detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]

@@ -11,6 +11,10 @@ foreach unit $output_units {
 # Place for timing and routes
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Place the spare groups on their grids and fix them
+insert_spares $spare_groups $spare_flavour $spare_config_groups clk_cfg clk_core $scan_enable_port $spare_most_shift \
+  $report_dir/spares.tsv
+
 # Stitch the scan chains from the first placement
 stitch_scan_chains $scan_chain_count $scan_config_clock $scan_config_chain $scan_column_width \
   $report_dir/scan_chains.txt

@@ -1,5 +1,8 @@
 # fdeq_lane placement
 
+# Keep the repairs off the spare flops
+hold_spare_flops
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
@@ -11,6 +14,7 @@ detailed_placement
 repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap
 detailed_placement
 check_placement -verbose
+release_spare_flops
 
 # Report the scan enable tree level by level
 set block [ord::get_db_block]

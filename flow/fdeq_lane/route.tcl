@@ -31,11 +31,13 @@ read_sdc $::env(SDC)
 estimate_parasitics -global_routing
 report_corner_slack global_route
 
-# Repair setup on the global routes
+# Repair setup on the global routes, the spare flops kept out
 global_route -start_incremental
+hold_spare_flops
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 detailed_placement
+release_spare_flops
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_corner_slack global_route

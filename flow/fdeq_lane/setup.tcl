@@ -113,6 +113,26 @@ set scan_config_chain 0
 set scan_column_width 5.0
 set scan_enable_port scan_en
 
+# Spare cells
+#
+# Logic groups stand 30 by 3 on the core, about 10 by 16 um apart, so that every
+# cell lies within about 14 um (Manhattan) of one; register groups stand 15 by 2,
+# about 20 by 24 um apart. A group's cells stand side by side in one row, its
+# tie cells among them. A group whose grid point falls on a macro, its halo or
+# a hold-buffer strip moves to the nearest free place, at most 12 um away.
+set spare_groups {
+  logic {30 3 {INVx2 NAND2x2 NOR2x2 TIELOx1 AOI22x1 XNOR2x1}}
+  register {15 2 {SDFHx1 BUFx2 OAI22x1 TIELOx1 TIEHIx1 AO22x1 SDFHx1}}
+}
+set spare_flavour L
+set spare_most_shift 12.0
+
+# Register groups over the configuration unit, whose second flop takes clk_cfg
+#
+# The clk_cfg registers of cfg_axi fill the north row's five west cells of the
+# register grid (87 registers in release 1.2, 8 to 30 in each of these cells).
+set spare_config_groups {{0 1} {1 1} {2 1} {3 1} {4 1}}
+
 # Units kept in strips beside the east pins, from the edge inward, and the strips' density
 set output_units {u_iq_matrix u_out_select}
 set output_region_density 0.75

@@ -267,6 +267,8 @@ proc scan_order_by_leaf {groups column_width} {
 }
 
 # Take out buffers that drive nothing, up their chains
+#
+# Spare and don't-touch cells stay, since a spare's output is open on purpose.
 proc scan_remove_idle_buffers {} {
   set block [ord::get_db_block]
   set removed 0
@@ -274,7 +276,7 @@ proc scan_remove_idle_buffers {} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || [spare_cell $inst] || [$inst isDoNotTouch]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]

@@ -10,6 +10,7 @@ source $flow_dir/lib/kit.tcl
 source $flow_dir/$design/setup.tcl
 source $flow_dir/lib/units.tcl
 source $flow_dir/lib/vt_swap.tcl
+source $flow_dir/lib/spares.tcl
 set_thread_count $::env(THREADS)
 set stage_start [clock milliseconds]
 
@@ -36,6 +37,9 @@ proc load_stage {name} {
 # Write the database and the DEF of a stage
 proc save_stage {name} {
   report_vt_share $name $::slvt_limit_pct
+  if {$name ne "1_floorplan"} {
+    check_spare_count $name
+  }
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
   set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
