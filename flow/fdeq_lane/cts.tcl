@@ -142,14 +142,14 @@ release_spare_flops
 estimate_parasitics -placement
 report_corner_slack cts
 
-# Trim the chain's end where whole buffers leave the slow corner over the limit
+# Trim the chain's end where whole buffers leave the grade's trim corner over its aim
 #
 # Legalization and the repair move the gap by a few ps, so the trim comes after
 # them, and the stage ends on the gap that it aimed at.
 set config_pins [dict get $crossing $config_clock_name]
 set core_pins [dict get $crossing $core_clock_name]
-if {[llength $crossing_trim_cells] > 0 && abs([dict get [crossing_gaps $config_pins $core_pins] slow]) > $crossing_limit} {
-  trim_delay_chain $config_clock_name $crossing_trim_cells $config_pins $core_pins slow $crossing_limit
+if {abs([dict get [crossing_gaps $config_pins $core_pins] $crossing_trim_corner]) > $crossing_trim_aim} {
+  trim_delay_chain $config_clock_name $crossing_trim_cells $config_pins $core_pins $crossing_trim_corner $crossing_limit
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement

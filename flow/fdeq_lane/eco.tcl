@@ -10,8 +10,10 @@ set eco_setup_margin 5
 set eco_hold_margin 10
 set eco_hold_floor 10
 
-# Hold above the aim, in ps, at which a buffer of an earlier repair is taken out
+# Hold above the aim, in ps, at which a buffer of an earlier repair is taken out,
+# and at which a tree of this stage's repair gives up its first buffer
 set eco_hold_surplus 20
+set eco_hold_excess 30
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 if {$eco_vt_aim ne ""} {
   lappend filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
@@ -36,6 +38,16 @@ if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
 
 # Count the port budgets again from the clock arrivals on these wires
 read_sdc $::env(SDC)
+
+# Give the instance that drives a net, or nothing
+proc eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 
 # List the misses: setup and hold at each corner, slew, capacitance and fanout
 proc eco_misses {} {
@@ -94,6 +106,37 @@ puts "eco: [llength $surplus] hold buffers taken out, each with over [expr {$eco
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Take the first buffer out of each hold tree that ends far over the aim
+#
+# The repair steps in whole buffers of 14 to 20 ps at FF, and a tree sized at
+# one corner can end 30 ps or more over the aim at both: 576 buffers stood in
+# such trees in the first layout with spare cells. A buffer's output keeps its
+# tree's slack, and a BUFx2 or BUFx4 of a hold tree delays well under 30 ps at
+# SS, so the buffer that the tree's driver feeds comes out and the tree stays
+# over the aim. The repair runs again only if an endpoint falls under it.
+set excess {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set driver [eco_net_driver [[$inst findITerm A] getNet]]
+  if {$driver ne "" && [regexp {^hold[0-9]+$} [$driver getName]]} {
+    continue
+  }
+  if {[get_property [get_pins [$inst getName]/Y] slack_min] >= $eco_hold_margin + $eco_hold_excess} {
+    lappend excess [$inst getName]
+  }
+}
+if {[llength $excess] > 0} {
+  remove_buffers {*}$excess
+}
+set hold_after [tcl::mathfunc::min {*}[lmap corner $timing_corners {worst_slack -min -corner $corner}]]
+puts [format "eco: %d hold trees over %d ps gave up their first buffer; worst hold %.1f ps after" [llength $excess] \
+  [expr {$eco_hold_margin + $eco_hold_excess}] $hold_after]
+if {$hold_after < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # Move cells of the paths under the grade's aim to SLVT, and back where the slack allows
 #

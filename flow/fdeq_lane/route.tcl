@@ -86,10 +86,10 @@ if {[llength $chain] > 0} {
     set violations [route_chain_again]
   }
 
-  # Trim the chain's end where whole buffers leave the slow corner over the limit
-  if {[llength $crossing_trim_cells] > 0 && abs([dict get [crossing_gaps $config_pins $core_pins] slow]) > $crossing_limit} {
+  # Trim the chain's end where whole buffers leave the grade's trim corner over its aim
+  if {abs([dict get [crossing_gaps $config_pins $core_pins] $crossing_trim_corner]) > $crossing_trim_aim} {
     global_route -start_incremental
-    trim_delay_chain $config_clock_name $crossing_trim_cells $config_pins $core_pins slow $crossing_limit
+    trim_delay_chain $config_clock_name $crossing_trim_cells $config_pins $core_pins $crossing_trim_corner $crossing_limit
     detailed_placement
     global_route -end_incremental
     set violations [route_chain_again]

@@ -160,10 +160,21 @@ set eco_vt_room_pct 3
 set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1125}]
 set grade_name [expr {[info exists ::env(GRADE_NAME)] ? $::env(GRADE_NAME) : "fdeq_lane"}]
 
-# Crossing balance: limit at SS in ps, whether a miss stops the final stage, and the chain's trim cells
+# Crossing balance: limit at SS in ps, and whether a miss stops the final stage
 set crossing_limit 30
 set crossing_limit_stops_flow 0
-set crossing_trim_cells {}
+
+# Trim of the delay chain's end: its cells, the corner it aims at, and the gap there that starts it
+#
+# A BUFx4 of the chain is about 27 ps at SS and 15 ps at FF, so whole buffers
+# can leave the clocks 8 ps apart at FF. There each ps costs hold buffers on the
+# 249 clk_cfg to clk_core paths, which carry 38 ps of hold uncertainty, while
+# at SS the crossing paths keep over 100 ps of setup. The chain's end is then
+# trimmed toward balance at FF, with SS held within the limit.
+set crossing_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L}
+set crossing_trim_corner fast
+set crossing_trim_aim 1
 if {$grade eq "1250"} {
   set macro_power_mw {fakeregfile_64x64 3.34 fakeregfile_32x46 2.23}
 
@@ -180,6 +191,6 @@ if {$grade eq "1250"} {
   # of the delay chain at SS, so the chain's end is trimmed with smaller cells
   set crossing_limit 8
   set crossing_limit_stops_flow 1
-  set crossing_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
-    BUFx6f_ASAP7_75t_L}
+  set crossing_trim_corner slow
+  set crossing_trim_aim $crossing_limit
 }
