@@ -140,7 +140,7 @@ report-straps-selftest:
 CI_SIGNOFF_CHECKS_1125 := lock,design,bench,coverage,mutants
 CI_SIGNOFF_CHECKS_1250 := lock,design,bench
 CI_SIGNOFF_CHECKS ?= $(CI_SIGNOFF_CHECKS_$(GRADE))
-CI_AFTER_PLACE := eq early check-floorplan
+CI_AFTER_PLACE := eq early check-floorplan check-spares-placed
 CI_STEPS := ci-signoff place-ci $(CI_AFTER_PLACE) check-floorplan-selftest \
   ci-signoff@1250 place-ci@1250 $(addsuffix @1250,$(CI_AFTER_PLACE))
 

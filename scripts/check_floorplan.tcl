@@ -255,10 +255,50 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Hold the spare cells off the macros, halos and hold buffer room, fixed and all present
+if {$self_test} {
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      set strip $blockage
+    }
+  }
+  set victim [$block findInst spare_logic_0_0_INVx2]
+  $victim setPlacementStatus PLACED
+  $victim setLocation [[$strip getBBox] xMin] [[$strip getBBox] yMin]
+  $victim setPlacementStatus FIRM
+  puts "check_floorplan: self-test, [$victim getName] moved into the hold buffer room beside a macro"
+}
+set spare_planned 0
+dict for {kind group} $spare_groups {
+  incr spare_planned [expr {[lindex $group 0] * [lindex $group 1] * [llength [lindex $group 2]]}]
+}
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr spare_count
+  if {![$inst isFixed]} {
+    lappend keepout_faults "[$inst getName] is not fixed"
+  }
+  set box [$inst getBBox]
+  foreach blockage [$block getBlockages] {
+    set keepout [$blockage getBBox]
+    if {[$box xMin] < [$keepout xMax] && [$box xMax] > [$keepout xMin] && [$box yMin] < [$keepout yMax]
+        && [$box yMax] > [$keepout yMin]} {
+      lappend keepout_faults "[$inst getName] in [expr {[$blockage isSoft] ? {the hold buffer room} : {a halo}}]"
+    }
+  }
+}
+if {$spare_count != $spare_planned} {
+  lappend keepout_faults "$spare_count spare cells of $spare_planned planned"
+}
+
 verdict keepouts [expr {[llength $keepout_faults] == 0}] \
-  [format "halo %.1f um, hold buffer room %.1f um, shortest row segment %.2f um (at least %.1f), taps at most %.1f um away (%.0f), %s%s" \
+  [format "halo %.1f um, hold buffer room %.1f um, shortest row segment %.2f um (at least %.1f), taps at most %.1f um away (%.0f), %s, %d spare cells fixed off them%s" \
     $macro_halo $hold_buffer_depth $shortest $min_row_segment $farthest $tap_rule_distance \
-    [expr {$legalized ? "no cell in a halo" : "cells not legalized yet"}] \
+    [expr {$legalized ? "no cell in a halo" : "cells not legalized yet"}] $spare_count \
     [join [lmap fault [lrange $keepout_faults 0 4] {string cat ", " $fault}] {}]]
 
 # Pins on the west and east edges only, each interface on its side
@@ -502,11 +542,11 @@ foreach result $results {
   }
 }
 if {$self_test} {
-  if {"pins" in $failed} {
+  if {"pins" in $failed && "keepouts" in $failed} {
     puts "check_floorplan: self-test passed, the broken layout failed ([join $failed {, }])"
     exit 0
   }
-  puts "check_floorplan: self-test FAILED, the broken layout passed the pin check"
+  puts "check_floorplan: self-test FAILED, the broken layout passed the pin or the keep-out check"
   exit 1
 }
 if {[llength $failed] > 0} {

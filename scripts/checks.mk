@@ -171,8 +171,35 @@ check-latency: private SIM_DIR = $(LATENCY_DIR)
 check-latency-selftest:
 	python3 scripts/check_latency.py --self-test $(CHECKS_DIR)/selftest/latency --limit $(LATENCY_LIMIT)
 
+# Count the spare cells after the placement, clock tree, routing and final stages,
+# and measure their reach on the final layout
+SPARE_PLAN := $(BUILD)/reports/spares.tsv
+SPARE_CHECK = scripts/check_spares.tcl $(1) $(BUILD)/$(2).odb $(SPARE_PLAN) $(BUILD)/reports/$(3) \
+  $(CHECKS_DIR)/spares/$(2).txt
+SPARE_SELFTEST = scripts/check_spares.tcl --self-test $(1) $(BUILD)/6_final.odb $(SPARE_PLAN) \
+  $(BUILD)/reports/scan_chains_cts.txt $(CHECKS_DIR)/selftest/spares/$(1).txt
+
+.PHONY: check-spares check-spares-placed check-spares-selftest
+
+check-spares: $(BUILD)/6_final.odb
+	@mkdir -p $(CHECKS_DIR)/spares
+	$(call SPARE_CHECK,,2_place,scan_chains.txt)
+	$(call SPARE_CHECK,,3_cts,scan_chains_cts.txt)
+	$(call SPARE_CHECK,,4_route,scan_chains_cts.txt)
+	$(call SPARE_CHECK,--reach,6_final,scan_chains_cts.txt)
+
+check-spares-placed: $(BUILD)/2_1_global.odb
+	@mkdir -p $(CHECKS_DIR)/spares
+	$(call SPARE_CHECK,,2_1_global,scan_chains.txt)
+
+check-spares-selftest: $(BUILD)/6_final.odb
+	@mkdir -p $(CHECKS_DIR)/selftest/spares
+	$(call SPARE_SELFTEST,remove)
+	$(call SPARE_SELFTEST,move)
+	$(call SPARE_SELFTEST,reach)
+
 # Run every check, or every self-test, and count them
-OWN_CHECKS := eq-clone eq-final check-scan check-xprop check-slvt check-stages check-slice check-latency
+OWN_CHECKS := eq-clone eq-final check-scan check-xprop check-slvt check-stages check-slice check-latency check-spares
 OWN_SELFTESTS := eq-clone-selftest eq-final-selftest $(addsuffix -selftest,$(filter check-%,$(OWN_CHECKS)))
 
 check-own check-own-selftest:
