@@ -112,6 +112,14 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-own
+	$(MAKE) --no-print-directory signoff-metal
+
+# Sign off the metal-only change on the base with its frozen check
+METAL_SIGNOFF_CONFIG := signoff/$(NAME)_metal.toml
+
+.PHONY: signoff-metal
+signoff-metal: metal
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # Split the last sign-off run's power by group of cells
 POWER_TABLE := build/signoff/$(NAME)/power/instances.tsv

@@ -292,3 +292,39 @@ GRADE_READING_RUN = $(LAYOUT_ENV) READING_STAGE=$(READING_STAGE) READING_LABEL=$
 grade-readings:
 	@test -f $(BUILD)/$(READING_STAGE).odb || { echo "readings: $(BUILD)/$(READING_STAGE).odb is missing"; exit 1; }
 	$(call layout_step,grade_readings_$(READING_LABEL),$(GRADE_READING_RUN))
+
+# Metal-only change: a change list in eco/ applied to the grade's routed final
+# database, in a build folder of its own, with the base left as it is
+CHANGE_LIST ?= eco/$(NAME).rehearsal.changes
+METAL_BUILD := build/$(NAME)_metal
+METAL_ENV = $(LAYOUT_ENV) BUILD=$(METAL_BUILD) BASE_BUILD=$(BUILD) CHANGE_LIST=$(CHANGE_LIST)
+LAYOUT_METAL := $(LAYOUT_FLOW)/stages/metal_change.tcl $(CHANGE_LIST)
+
+.PHONY: metal
+metal: $(METAL_BUILD)/6_final.odb $(METAL_BUILD)/6_final.gds $(METAL_BUILD)/reports/route_changes.txt
+
+$(METAL_BUILD)/stamps/6_final.stamp: $(STAMPS)/6_final.stamp FORCE
+	@scripts/stamp.sh $@ $< $(LAYOUT_SDC) $(BACKEND_LIBRARY) $(LAYOUT_METAL) --value "CHANGE_LIST=$(CHANGE_LIST)"
+
+# Run one step of the change with its log in $(METAL_BUILD)/logs
+define metal_step
+	@mkdir -p $(METAL_BUILD)/logs
+	@echo "layout: $(1), log in $(METAL_BUILD)/logs/$(1).log"
+	@{ $(2) < /dev/null 2>&1; echo $$? > $(METAL_BUILD)/logs/$(1).status; } | tee $(METAL_BUILD)/logs/$(1).log
+	@exit $$(cat $(METAL_BUILD)/logs/$(1).status)
+endef
+
+$(METAL_BUILD)/6_final.odb: $(METAL_BUILD)/stamps/6_final.stamp $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	$(call metal_step,6_metal_change,$(METAL_ENV) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/metal_change.tcl)
+
+$(METAL_BUILD)/6_final.def $(METAL_BUILD)/6_final.v: $(METAL_BUILD)/6_final.odb
+	@test -f $@
+
+$(METAL_BUILD)/6_final.gds: $(METAL_BUILD)/6_final.def
+	$(call metal_step,6_metal_gds,klayout -zz -r $(LAYOUT_FLOW)/stages/gds.py -rd def_file=$(METAL_BUILD)/6_final.def \
+	  -rd gds_file=$@ -rd top=$(LAYOUT_DESIGN) -rd technology=$(KIT_TECHNOLOGY) -rd "lef_files=$(KIT_LEFS)" \
+	  -rd "cell_gds_files=$(KIT_CELL_GDS)" -rd "allow_empty=$(GDS_EMPTY_CELLS)")
+
+# List the nets whose wires the change moved, and the layers of those wires
+$(METAL_BUILD)/reports/route_changes.txt: $(BUILD)/6_final.def $(METAL_BUILD)/6_final.def scripts/route_changes.py
+	python3 scripts/route_changes.py $(BUILD)/6_final.def $(METAL_BUILD)/6_final.def --changes $(CHANGE_LIST) --report $@
