@@ -217,6 +217,7 @@ write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
 read_sdc $::env(SDC)
 report_corner_slack metal
+file delete $report_dir/metal_paths.txt
 set report [open $report_dir/metal_change.txt w]
 puts $report "# Setup slack at the slow corner of each pin cut, in ps, before and after the change"
 foreach pin $cut_pins {
@@ -228,6 +229,12 @@ foreach pin $cut_pins {
     -format full_clock_expanded >> $report_dir/metal_paths.txt
 }
 puts $report "# nets touched: [join [lsort [dict keys $touched]] { }]"
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  set length [expr {[$net getWire] eq "NULL" ? 0.0 : [microns [[$net getWire] getLength]]}]
+  puts $report [format "# routed wire of %s: %.2f um" $name $length]
+  puts [format "metal: routed wire of %s %.2f um" $name $length]
+}
 puts $report [format "# stage time %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
 close $report
 puts "metal: the changed paths are in $report_dir/metal_paths.txt"
