@@ -121,6 +121,29 @@ METAL_SIGNOFF_CONFIG := signoff/$(NAME)_metal.toml
 signoff-metal: metal
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
+# ECO slack map of both grades: each stage's and control group's worst slack on
+# the final layout with the last sign-off run's parasitics, one corner a session,
+# against the cost that each grade's rehearsal measured
+ECO_MAP := doc/eco_slack_map.rst
+ECO_MAP_RUN ?= unnamed
+ECO_MAP_SPEF_DIR = build/signoff/$(NAME)/parasitics
+
+.PHONY: eco-map eco-map-tables eco-map-selftest
+eco-map-tables: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	scripts/eco_slack_map.tcl slow $(BUILD)/6_final.odb $(ECO_MAP_SPEF_DIR)/SS.spef $(LAYOUT_SDC) $(BUILD)/reports/eco_map_slow.tsv
+	scripts/eco_slack_map.tcl fast $(BUILD)/6_final.odb $(ECO_MAP_SPEF_DIR)/FF.spef $(LAYOUT_SDC) $(BUILD)/reports/eco_map_fast.tsv
+
+eco-map:
+	$(MAKE) --no-print-directory eco-map-tables GRADE=1125
+	$(MAKE) --no-print-directory eco-map-tables GRADE=1250
+	python3 scripts/eco_slack_map.py --run $(ECO_MAP_RUN) --out $(ECO_MAP) \
+	    $(foreach name,fdeq_lane fdeq_lane_1250,--grade $(name)=build/$(name)/reports/eco_map_slow.tsv,build/$(name)/reports/eco_map_fast.tsv \
+	    --rehearsal $(name)=build/$(name)_metal/reports/metal_change.txt)
+
+eco-map-selftest:
+	python3 scripts/eco_slack_map.py --self-test --work $(CHECKS_DIR)/selftest/eco_map
+
 # Split the last sign-off run's power by group of cells
 POWER_TABLE := build/signoff/$(NAME)/power/instances.tsv
 
