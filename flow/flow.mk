@@ -328,3 +328,24 @@ $(METAL_BUILD)/6_final.gds: $(METAL_BUILD)/6_final.def
 # List the nets whose wires the change moved, and the layers of those wires
 $(METAL_BUILD)/reports/route_changes.txt: $(BUILD)/6_final.def $(METAL_BUILD)/6_final.def scripts/route_changes.py
 	python3 scripts/route_changes.py $(BUILD)/6_final.def $(METAL_BUILD)/6_final.def --changes $(CHANGE_LIST) --report $@
+
+# Show that the change stage refuses a cell that is no spare, a missing name and
+# a spare that no line takes, and that the route comparison fails on a changed supply
+METAL_SELFTEST = $(CHECKS_DIR)/selftest/metal
+METAL_BAD_LISTS := $(wildcard eco/selftest/*.changes)
+
+.PHONY: metal-selftest
+metal-selftest: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(METAL_BUILD)/6_final.def
+	@mkdir -p $(METAL_SELFTEST)
+	@for list in $(METAL_BAD_LISTS); do \
+	    case=$$(basename $$list .changes); \
+	    echo "metal self-test: $$case"; \
+	    if $(LAYOUT_ENV) BUILD=$(METAL_SELFTEST)/$$case BASE_BUILD=$(BUILD) CHANGE_LIST=$$list $(LAYOUT_RUN) \
+	      $(LAYOUT_FLOW)/stages/metal_change.tcl > $(METAL_SELFTEST)/$$case.log 2>&1; then \
+	        echo "metal self-test: $$case was taken, which the stage must refuse"; exit 1; \
+	    fi; \
+	    grep -m 1 "metal: " $(METAL_SELFTEST)/$$case.log | tail -n 1; \
+	    grep -m 1 -E "^(Error|\[ERROR)" $(METAL_SELFTEST)/$$case.log; \
+	done
+	python3 scripts/route_changes.py $(BUILD)/6_final.def $(METAL_BUILD)/6_final.def --changes $(CHANGE_LIST) \
+	  --report $(METAL_SELFTEST)/route_changes.txt --self-test

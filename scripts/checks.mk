@@ -200,7 +200,8 @@ check-spares-selftest: $(BUILD)/6_final.odb
 
 # Run every check, or every self-test, and count them
 OWN_CHECKS := eq-clone eq-final check-scan check-xprop check-slvt check-stages check-slice check-latency check-spares
-OWN_SELFTESTS := eq-clone-selftest eq-final-selftest $(addsuffix -selftest,$(filter check-%,$(OWN_CHECKS)))
+OWN_SELFTESTS := eq-clone-selftest eq-final-selftest $(addsuffix -selftest,$(filter check-%,$(OWN_CHECKS))) metal-selftest \
+  eco-map-selftest
 
 check-own check-own-selftest:
 	@passed=0; \

@@ -89,6 +89,8 @@ def main():
     parser.add_argument("after")
     parser.add_argument("--changes", required=True, help="the change list")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--self-test", action="store_true",
+                        help="drop one supply segment from the second layout, which must fail")
     args = parser.parse_args()
 
     print(f"route changes: reading {args.before} and {args.after}")
@@ -101,6 +103,12 @@ def main():
     except (OSError, ValueError) as error:
         print(f"route changes: FAIL: {error}")
         return 1
+    if args.self_test:
+        name = sorted(special_after)[0]
+        pins, segments = special_after[name]
+        dropped = sorted(segments)[0]
+        special_after[name] = (pins, segments - {dropped})
+        print(f"route changes: self-test, one segment of {name} dropped from the second layout: {dropped}")
 
     lines = [f"# Nets whose pins or wires differ between {args.before} and {args.after}"]
     rows = []
@@ -135,6 +143,12 @@ def main():
     for line in lines[-3:]:
         print(f"route changes: {line[2:]}")
     print(f"route changes: report in {args.report}")
+    if args.self_test:
+        if special:
+            print("route changes: self-test passed, the dropped supply segment failed the comparison")
+            return 0
+        print("route changes: self-test FAILED, the dropped supply segment went unseen")
+        return 1
     if special:
         print("route changes: FAIL: the supply wiring changed")
         return 1
