@@ -137,7 +137,7 @@ eco-map-tables: $(BUILD)/6_final.odb
 eco-map:
 	$(MAKE) --no-print-directory eco-map-tables GRADE=1125
 	$(MAKE) --no-print-directory eco-map-tables GRADE=1250
-	python3 scripts/eco_slack_map.py --run $(ECO_MAP_RUN) --out $(ECO_MAP) \
+	python3 scripts/eco_slack_map.py --run $(ECO_MAP_RUN) --out $(ECO_MAP) --summary build/eco_slack_map.txt \
 	    $(foreach name,fdeq_lane fdeq_lane_1250,--grade $(name)=build/$(name)/reports/eco_map_slow.tsv,build/$(name)/reports/eco_map_fast.tsv \
 	    --rehearsal $(name)=build/$(name)_metal/reports/metal_change.txt)
 
