@@ -10,7 +10,10 @@ against worked cases, made after the first sign-off. Each of them was run on
 the design as it then stood, and run r07 records the outcome. DR-14 to DR-18
 come from a check of the plan of the 1.25 GHz grade, ``fdeq_lane_1250``,
 against the requirements and the records of release 1.1. Runs r12 to r14
-record their cover.
+record their cover. DR-19 to DR-22 come from a check of the plan of spare cells
+and metal-only changes of release 1.3 against the requirements, the flow
+scripts and records of release 1.2, and sign-off's rules for frozen designs
+and equivalence. Runs r15 to r18 record their cover.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +257,63 @@ record their cover.
      - Sign-off's ``ir`` check of the grade, the power split by group and the
        current per feed point (``make report-power``, ``make report-straps``)
        in runs r12 to r14.
+   * - DR-19
+     - Spare flip-flops marked don't-touch right after global placement, like
+       the spare gates, are also clock tree sinks and chain members. The tree
+       builder must move each sink's clock pin to a leaf net and stops on a
+       don't-touch flop, and the scan restitch after the tree reconnects every
+       chain flop's scan input and meets the same guard, so the clock tree
+       stage stops in both grades.
+     - serious
+     - Only the spare gates and ties are don't-touch. The spare flops are
+       fixed in place and held from each repair by name
+       (``hold_spare_flops``), and freed again for the tree and the restitch.
+       The change stage clears don't-touch on the cells it takes.
+     - The final stage of both grades with spares (runs r15 and r18), the
+       spare inventory after the clock tree and final stages, which also
+       fails on a don't-touch spare flop (``make check-spares``), and the scan
+       shift check through every chain with the spare flops in it
+       (``check-scan``).
+   * - DR-20
+     - The restitch after the clock tree ends with a sweep that removes every
+       buffer whose output drives nothing. Each register group's spare
+       ``BUFx2`` has an open output on purpose, so all 30 would be removed on
+       every build (or the stage would stop on them as don't-touch), and the
+       frozen check could not see it, since its start database would lack
+       them too.
+     - serious
+     - The sweep skips spare and don't-touch cells, no cleanup step removes a
+       spare, and every stage counts the spares and stops on a loss.
+     - The spare count of every stage's log and the spare inventory after
+       the placement, clock tree, routing and final stages of both grades,
+       seen to fail once on a database with one spare removed and once with
+       one moved (``make check-spares``, ``check-spares-selftest``, run r15).
+   * - DR-21
+     - The data path's latency is fixed, so a fix must fit its stage. With
+       cells up to 22 um from a group, one gate adds about 45 um of wire and
+       80 to 100 ps at SS, against the worst slack of the arithmetic stages
+       of +34 to +148 ps at the two grades, so a one-gate fix fails in most
+       stages of the 1.25 GHz grade and the slower half of the other.
+     - serious
+     - Logic groups at about half the pitch (30 by 3, reach about 14 um),
+       with x2 drive for the common gates, and an ECO slack map in the
+       specification that gives every stage's and control group's worst
+       slack in each grade against the cost of one spare gate measured in the
+       rehearsal.
+     - The spare reach of each grade in ``make check-own`` (13.4 um to a
+       logic group and 22.3 um to a register group, limits 14 and 25), the
+       rehearsal's measured cost (runs r17 and r18), and the generated map
+       ``doc/eco_slack_map.rst`` (``make eco-map``).
+   * - DR-22
+     - With a centred pitch near 20 um, register grid columns at x = 133.0
+       and 173.2 um fall in the strips beside the inner macros' pins (131.1
+       to 135.1 um and 171.1 to 175.1 um) that are kept free for their input
+       hold buffers. A move rule that avoids only macros and halos leaves four
+       groups there.
+     - minor
+     - The move rule treats the hold-buffer strips as keep-outs too, and
+       moves a group to the nearest free rows within 12 um.
+     - The floorplan check's keep-out assertion over the spares in CI, seen
+       to fail on a spare moved into a strip
+       (``check-floorplan-selftest``), and the inventory check, which holds
+       every moved group off the keep-outs (20 groups moved, run r15).

@@ -323,6 +323,46 @@ with its corner alone, on the extracted wires of the final layout.
        that name out of your top's environment
 
 
+Spare cells
+===========
+
+From release 1.3 on, both grades carry 750 spare cells at the same places, so
+that a functional fix found after the base layers are released can be made in
+metal and vias alone. The spares are part of the hand-off views: they are in
+the netlist, the GDS and the SPEF, and the LEF's obstructions cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 44 26
+
+   * - Group
+     - Count
+     - Cells (``_ASAP7_75t_L``)
+     - Reach of a standard cell
+   * - logic
+     - 90 (30 by 3)
+     - ``INVx2``, ``NAND2x2``, ``NOR2x2``, ``AOI22x1``, ``XNOR2x1``,
+       ``TIELOx1``
+     - at most 14 um
+   * - register
+     - 30 (15 by 2)
+     - two ``SDFHx1``, ``BUFx2``, ``OAI22x1``, ``AO22x1``, ``TIELOx1``,
+       ``TIEHIx1``
+     - at most 25 um
+
+The spare inputs are tied low and their outputs are open, so they draw only
+leakage. The spare flops are clocked, 55 by ``clk_core`` and 5 by ``clk_cfg``,
+with their D input tied low, and they sit in the scan chains: each chain's
+length in the chain order file (``reports/scan_chains_cts.txt``) counts
+them. A fix does not change the chain order, the clock tree or the pins.
+
+The plan (Spare cells and metal-only changes) gives the rule, the change
+stage and the ECO slack map, which tells you for each arithmetic stage and
+control group of each grade whether a one-gate fix fits in metal alone. A
+metal-only release keeps the LEF and the Liberty models' pins, and changes
+the GDS, the netlist and the SPEF.
+
+
 SRAM macros
 ===========
 

@@ -513,9 +513,13 @@ Clocks and resets
 
 Paths between the two clocks are synchronous and timed by the SDC, with no
 synchronizer. The ``clk_cfg`` tree is built to the insertion delay of
-``clk_core`` at the crossing registers, within 30 ps, and the clock tree stage
-reports both latencies. A crossing path has one ``clk_core`` period in the
-worst case.
+``clk_core`` at the crossing registers, within 30 ps at SS, and the clock tree
+stage reports both latencies. A delay chain of BUFx4 cells at the ``clk_cfg``
+port sets the balance. Its cells step by about 27 ps at SS and 15 ps at FF,
+so from release 1.3 on the chain's end is trimmed with BUFx2 to BUFx6f cells
+toward balance at FF, where each ps costs hold buffers on the 249
+``clk_cfg`` to ``clk_core`` paths, while SS stays within the 30 ps. A
+crossing path has one ``clk_core`` period in the worst case.
 
 The top cannot deliver the two clocks with their edges exactly together, so
 the interface allows up to 30 ps of skew between them at the ports, in either
@@ -560,7 +564,9 @@ north to south, and each chain runs west to east group by group from its
 clock skew to repair, and in release 1.0 every scan link that took a hold
 buffer joined two leaf groups (run r10). The RTL has the ports ``scan_en``, ``scan_in[15:0]`` and
 ``scan_out[15:0]``, with ``scan_out`` tied low. The ``clk_cfg`` registers form
-chain 0 on their own, so no chain mixes clocks. ASAP7 scan flip-flops have only
+chain 0 on their own, so no chain mixes clocks. The spare flops join the
+chains of their clock like any other flop (Spare cells and metal-only
+changes). ASAP7 scan flip-flops have only
 an inverted output, so chains invert, and the shift simulation allows for that.
 Scan shift runs both clocks at 100 MHz.
 
@@ -951,3 +957,144 @@ over 380 ps of setup and 150 ps of hold (run r12), so the lead of about 27 ps
 at FF still costs nothing. Hold is repaired once, in the ECO stage, to
 10 ps: on the grade's layout extraction reads every endpoint under 40 ps of
 hold within 4.8 ps of sign-off (run r14), as 1.1's did within 4.3 ps.
+
+
+Spare cells and metal-only changes
+==================================
+
+From release 1.3 on, a functional fix found after the base layers are
+released can be made as a change of metal and vias alone. Both grades carry
+the same spare cells at the same places, since they share the outline, the
+floorplan and the RTL.
+
+Spare groups
+------------
+
+Spare cells stand in two kinds of group, on grids that follow from the
+outline alone. Each grid cuts the core into equal cells, and a group stands at
+the centre of each. Its cells stand side by side in one row, its tie cells
+among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 44 26
+
+   * - Group
+     - Grid
+     - Cells (``_ASAP7_75t_L``)
+     - Typical use
+   * - logic, 90
+     - 30 columns by 3 rows, 10.06 by 16.29 um apart
+     - ``INVx2``, ``NAND2x2``, ``NOR2x2``, ``TIELOx1``, ``AOI22x1``,
+       ``XNOR2x1``
+     - control terms, two-way selects, a data bit change or a compare
+   * - register, 30
+     - 15 columns by 2 rows, 20.12 by 24.44 um apart
+     - ``SDFHx1``, ``BUFx2``, ``OAI22x1``, ``TIELOx1``, ``TIEHIx1``,
+       ``AO22x1``, ``SDFHx1``
+     - new state, a repeater or a delay on a hold path
+
+The 750 spare cells cover 99.3 um², 1.2% of the cell area and 0.67 points of
+utilization. The logic grid keeps every standard cell within 14 um (Manhattan)
+of a logic group, and the register grid within 25 um of a register group. A
+grid point whose group would fall on a macro, its halo or the hold-buffer
+strip beside a macro's pins moves to the nearest free place on the rows, at
+most 12 um away, and so does one that would overlap a tap. Twenty groups move
+so.
+
+Spare instances are named ``spare_<kind>_<column>_<row>_<cell>``, with
+columns counted from the west and rows from the south, and the two flops of a
+register group as ``SDFHx1_0`` and ``SDFHx1_1`` (``spare_logic_16_1_INVx2``,
+``spare_register_6_0_SDFHx1_1``). The layout flow places and fixes them right
+after global placement, before detailed placement, and writes their places to
+``reports/spares.tsv``.
+
+* Every input of a spare gate is tied to its group's ``TIELOx1``, and every
+  output is left open. A register group's ``TIEHIx1`` drives nothing until a
+  fix takes it.
+* The spare gates, ties and tie nets are don't-touch, so that no repair step
+  moves, sizes, removes or uses them.
+* The spare flops are not don't-touch, because the clock tree and the scan
+  restitch reconnect their clock and scan pins. The repair steps skip them by
+  name instead. Each flop's D input is tied low and its SE input is on
+  ``scan_en``. The first flop of every register group and the second flop of
+  the groups outside the configuration unit are sinks of the ``clk_core``
+  tree. The second flop of the five register groups over ``cfg_axi``, in the
+  north row's five west columns, is a sink of the ``clk_cfg`` tree. Each flop
+  is stitched into a chain of its clock, so that a fix that takes one disturbs
+  neither the tree nor the chains.
+* No cleanup step removes a spare, and every stage of the flow counts them and
+  stops on a loss.
+
+The project's own checks hold the spares to this plan.
+``make check-spares`` checks the inventory after the placement, clock tree,
+routing and final stages: every spare of the plan at its grid point or where
+the move rule put it, at its planned place and fixed, with its master, its
+ties, don't-touch on gates and ties, and each flop on its clock, on
+``scan_en`` and in a chain. It also measures the reach on the final layout.
+The floorplan check in CI holds the spares off the macros, halos and
+hold-buffer strips.
+
+Metal-only changes
+------------------
+
+A metal-only change is a stage of its own on the routed final database of a
+grade. The base's RTL, scripts and database stay as they are, and make builds
+the change into ``build/NAME_metal``.
+
+1. Write the change list, ``eco/NAME.CHANGE.changes``. Each line is one of
+   the following, with instance pins written as ``INSTANCE/PIN`` in the
+   database's names.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 30 70
+
+      * - Line
+        - Meaning
+      * - ``take SPARE``
+        - The change uses this spare cell: don't-touch is cleared on it and
+          its tie net, and its inputs leave the tie net as lines join them.
+      * - ``net NAME``
+        - A new net.
+      * - ``cut PIN NET``
+        - The pin leaves the net it is on.
+      * - ``join PIN NET``
+        - The pin joins the net. A pin of a cell that is not a spare may only
+          join a net after a ``cut`` line has taken it off its old one.
+
+   The stage resolves the whole list against the base first, and refuses a
+   missing name, a taken cell that is not a spare and a spare pin that no
+   line takes.
+2. Run ``make metal CHANGE_LIST=eco/NAME.CHANGE.changes`` (with
+   ``GRADE=1250`` for the 1.25 GHz grade). The stage edits the connections,
+   removes the wires of every touched net, routes them again incrementally,
+   fills, writes the database, DEF, netlist and GDS, times the cut pins
+   before and after on extracted wires (``reports/metal_change.txt``) and
+   lists the nets whose wires moved with their layers
+   (``reports/route_changes.txt``).
+3. Sign off the change with ``make signoff-metal``. Its configuration,
+   ``signoff/NAME_metal.toml``, includes the grade's locked limits and a
+   ``[frozen]`` table that starts from the base's final DEF and keeps the base
+   layers, pins, pin order, outline, clock tree and logic, and the supply
+   layers from V7 up. Its own goals are no cell added and no cell moved. A
+   functional fix also changes ``files.synth`` to the synthesized patched RTL,
+   with the RTL and test patches in ``eco/``, which make applies to a copy.
+
+``make signoff`` runs the rehearsal of each grade after its base. The
+rehearsal, ``eco/NAME.rehearsal.changes``, inserts an inverter pair of the
+spare ``INVx2`` cells of two neighbouring logic groups on a data net of the
+weighting slice, which leaves the function alone.
+
+ECO slack map
+-------------
+
+A fix inside an arithmetic stage must fit that stage's slack, since the
+latency is fixed. The map below gives, for each arithmetic stage and control
+group of both grades, the worst setup slack at SS and hold slack at FF of the
+release's routed layout, and whether a fix with one spare gate fits by metal
+alone, with resizing, or needs new base layers. The cost of a gate comes from
+each grade's rehearsal. ``make eco-map`` generates the map after the sign-off
+runs of both grades.
+
+.. include:: eco_slack_map.rst
