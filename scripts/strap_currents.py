@@ -26,13 +26,19 @@ def parse_arguments():
     return parser.parse_args()
 
 
-# Read the feed points of each net from the configuration
+# Read the feed points of each net from the configuration or the files it includes
 def read_sources(path):
     with open(path, "rb") as config:
-        power = tomllib.load(config).get("power", {})
-    sources = power.get("sources", {})
+        settings = tomllib.load(config)
+    sources = settings.get("power", {}).get("sources", {})
     if not sources:
-        raise ValueError(f"{path} has no [power] sources")
+        included = settings.get("include", [])
+        for name in [included] if isinstance(included, str) else included:
+            try:
+                return read_sources(name)
+            except ValueError:
+                continue
+        raise ValueError(f"{path} and the files it includes have no [power] sources")
     return {net: [(layer, float(x), float(y)) for layer, x, y in points] for net, points in sources.items()}
 
 
