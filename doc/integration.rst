@@ -93,16 +93,18 @@ lane's own sign-off on top of the 30 ps.
      - shift through the 16 scan chains, ``scan_en`` high
 
 The layout stitches the 16 scan chains again after the clock tree, leaf
-group by leaf group. Chain 0 holds the 87 ``clk_cfg`` flops and chains 1 to
-15 hold 534 to 565 ``clk_core`` flops each (run r11). The order that your
+group by leaf group. Chain 0 holds the 92 ``clk_cfg`` flops and chains 1 to
+15 hold 535 to 574 ``clk_core`` flops each in the 1.125 GHz grade, and 541 to
+568 in the 1.25 GHz grade (run r18). These counts include the 60 spare flops
+(Spare cells). The order that your
 test patterns need is written by ``make final`` to
 ``build/fdeq_lane/reports/scan_chains_cts.txt``, one line a flop with its
 chain, clock, position from ``scan_in`` and instance. The flops invert, so a
 chain of odd length inverts its pattern.
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. Hold is
-also checked at the fast corner, where the signed-off lane keeps 10.1 ps of
-hold slack and 34.6 ps of setup slack at the slow corner (run r11). The
+also checked at the fast corner, where the signed-off lane keeps 9.7 ps of
+hold slack and 29.8 ps of setup slack at the slow corner (run r18). The
 lane's hold repair aims at 10 ps on its own extraction, which read every
 endpoint within 3.7 ps of sign-off in r11. A flat timing run of the top can
 read hold inside a block a few ps worse than the block alone, so time the
@@ -155,35 +157,35 @@ the earliest clock in the model, that of the register files, which read
    :header-rows: 1
    :widths: 30 14 14 14 14 14
 
-   * - Largest value from the port's own registers, run r14
+   * - Largest value from the port's own registers, run r18
      - 1125 SS
      - 1125 FF
      - 1250 SS
      - 1250 FF
      - Left inside, 1125 and 1250
    * - ``in_*`` and ``rst_core_n`` setup
-     - 153.2 ps
-     - 80.7 ps
-     - 234.0 ps
-     - 120.7 ps
+     - 193.8 ps
+     - 100.8 ps
+     - 164.9 ps
+     - 95.9 ps
      - 443.9 and 355.0 ps
    * - ``out_*`` clock to output
-     - 214.2 ps
-     - 108.8 ps
-     - 220.2 ps
-     - 112.1 ps
+     - 207.2 ps
+     - 104.8 ps
+     - 213.3 ps
+     - 107.9 ps
      - 533.9 and 445.0 ps
    * - ``s_axi_*`` setup
-     - 532.1 ps
-     - 284.2 ps
-     - 523.3 ps
-     - 282.1 ps
+     - 520.2 ps
+     - 281.6 ps
+     - 514.9 ps
+     - 276.9 ps
      - 977.8 and 800.0 ps
    * - ``s_axi_*`` clock to output
-     - 416.5 ps
-     - 195.8 ps
-     - 426.9 ps
-     - 193.6 ps
+     - 433.0 ps
+     - 204.0 ps
+     - 419.2 ps
+     - 190.7 ps
      - 977.8 and 800.0 ps
 
 Sign-off's slack check holds the real paths to their budgets in both grades.
@@ -238,7 +240,7 @@ macros pessimistic.
    :header-rows: 1
    :widths: 40 15 15 15 15
 
-   * - Figure (run r14)
+   * - Figure (run r18)
      - 1125 ``VDD``
      - 1125 ``VSS``
      - 1250 ``VDD``
@@ -254,25 +256,25 @@ macros pessimistic.
      - 0.61%
      - 0.59%
    * - Current per M9 feed point, mean
-     - 3.39 mA
-     - 3.39 mA
-     - 3.79 mA
-     - 3.79 mA
+     - 3.38 mA
+     - 3.38 mA
+     - 3.77 mA
+     - 3.78 mA
    * - Current per M9 feed point, most
      - 8.24 mA
-     - 8.67 mA
+     - 8.69 mA
      - 11.78 mA
      - 11.01 mA
    * - Current of the lane
-     - 128.8 mA
-     - 128.8 mA
-     - 144.1 mA
-     - 144.1 mA
+     - 128.4 mA
+     - 128.6 mA
+     - 143.4 mA
+     - 143.6 mA
 
-The lane's power in the functional workload at the typical corner is 90.2 mW
-at 1.125 GHz and 100.9 mW at 1.25 GHz (run r14), 69.6 and 77.2 mW of it in
-the eight register files as counted above. The records of r11 and r14 split it
-by group of cells. The current of each feed point comes from the segment
+The lane's power in the functional workload at the typical corner is 90.4 mW
+at 1.125 GHz and 101.1 mW at 1.25 GHz (run r18), 69.6 and 77.2 mW of it in
+the eight register files as counted above. The records of r11, r14 and r18
+split it by group of cells. The current of each feed point comes from the segment
 currents of sign-off's drop analysis (``make report-straps``, which writes
 ``build/NAME/reports/strap_currents.txt`` with a row for each strap). The
 feed points over the register file columns carry the most. The 1.25 GHz
@@ -401,7 +403,7 @@ The measured figure is the testbench's ``FIGURE latency_cycles``: the
 beat with ``out_block_start`` of the same block. The bench fails a run in
 which two blocks differ, and sign-off runs it on the RTL and on the final
 netlist. ``make check-latency`` runs the bench on the RTL and reads the figure
-of every run (runs r09, r11 and, for both grades, r14). The two grades share
+of every run (runs r09, r11 and, for both grades, r14 and r18). The two grades share
 the RTL, so the latency is 144 cycles of their own ``clk_core`` in each:
 160.0 ns at 1.125 GHz and 115.2 ns at 1.25 GHz. It equals the
 schedule in the plan. The plan's figure dates from before the RTL, whose
@@ -426,7 +428,7 @@ specification and how the layout closes.
    :header-rows: 1
    :widths: 44 28 28
 
-   * - Figure (run r14)
+   * - Figure (run r18)
      - ``fdeq_lane``
      - ``fdeq_lane_1250``
    * - ``clk_core``, ``clk_cfg``
@@ -436,30 +438,34 @@ specification and how the layout closes.
      - 144 cycles (160.0 ns)
      - 144 cycles (115.2 ns)
    * - Setup slack at SS, hold slack at FF
-     - +34.6 ps, +10.1 ps
-     - +33.9 ps, +10.9 ps
+     - +29.8 ps, +9.7 ps
+     - +33.6 ps, +10.8 ps
    * - Clock insertion delay at SS, ``clk_core`` (model)
-     - 207.9 to 308.4 ps
-     - 239.2 to 338.1 ps
-   * - Trees apart at the crossing registers, SS
-     - 2.4 ps
-     - 3.9 ps
+     - 230.8 to 329.8 ps
+     - 212.2 to 337.3 ps
+   * - Trees apart at the crossing registers, SS and FF
+     - 13.9 ps, 1.3 ps
+     - 0.3 ps, 2.7 ps
    * - Workload power at TT
-     - 90.2 mW
-     - 100.9 mW
+     - 90.4 mW
+     - 101.1 mW
    * - Static IR drop, VDD and VSS
      - 1.76%, 1.53%
      - 1.39%, 1.41%
    * - Current per M9 feed point, mean and most
-     - 3.39 and 8.67 mA
-     - 3.79 and 11.78 mA
+     - 3.38 and 8.69 mA
+     - 3.78 and 11.78 mA
    * - SLVT cells
      - none
-     - 216 (0.48%)
+     - 605 (1.3%)
+   * - Spare cells, at the same places
+     - 750
+     - 750
 
 The grade's ``clk_cfg`` tree is held within 8 ps of ``clk_core`` at the
-crossing registers at SS, against 30 ps in the slower grade, and the port
-skew allowance of 30 ps between the two clock ports is the same. The views of
+crossing registers at SS, against 30 ps in the slower grade, whose chain is
+trimmed toward balance at FF instead. The port skew allowance of 30 ps
+between the two clock ports is the same. The views of
 each grade are written from its own layout: do not mix the LEF of one grade
 with the Liberty of the other, although the LEFs differ only in their
 obstructions.

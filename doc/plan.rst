@@ -994,8 +994,8 @@ among them.
        ``AO22x1``, ``SDFHx1``
      - new state, a repeater or a delay on a hold path
 
-The 750 spare cells cover 99.3 um², 1.2% of the cell area and 0.67 points of
-utilization. The logic grid keeps every standard cell within 14 um (Manhattan)
+The 750 spare cells cover 99.3 um², 1.5% of the standard cell area
+(6,807.9 um² in the 1.125 GHz grade) and 0.67 points of utilization. The logic grid keeps every standard cell within 14 um (Manhattan)
 of a logic group, and the register grid within 25 um of a register group. A
 grid point whose group would fall on a macro, its halo or the hold-buffer
 strip beside a macro's pins moves to the nearest free place on the rows, at

@@ -258,3 +258,59 @@ placed cell area, macros included, in um2.
      - 0
      - 0
      - 8,391
+   * - r15 spare cells placed and fixed after global placement, grade 1125
+     - placement
+     - +36.6
+     - 0
+     -
+     - 0 (estimate)
+     -
+     - 7,981
+   * - r16 trial A, spares alone, grade 1125
+     - final, 1,345 hold buffers
+     - +23.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 8,236
+   * - r16 trial F, crossing trim at FF and excess hold buffers out, grade 1125
+     - final, 1,205 hold buffers
+     - +23.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 8,224
+   * - r17 rehearsal of a metal-only change, grade 1125
+     - metal-only change, SIGNOFF PASS with the frozen check
+     - +29.8 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     - 8,224
+   * - r17 rehearsal of a metal-only change, grade 1250
+     - metal-only change, SIGNOFF PASS with the frozen check
+     - +33.6 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0
+     - 8,475
+   * - r18 clean checkout, release 1.3, grade 1125
+     - sign-off, SIGNOFF PASS
+     - +29.8 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     - 8,224
+   * - r18 clean checkout, release 1.3, grade 1250
+     - sign-off, SIGNOFF PASS
+     - +33.6 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0
+     - 8,475
