@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import shutil
 import subprocess
 import sys
 import time
@@ -25,7 +26,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description="Find the windows that each seed draws, and list the seeds that "
                                                  "draw windows that no earlier seed drew.")
     parser.add_argument("config", help="sign-off configuration")
-    parser.add_argument("--seeds", required=True, help="first and last seed to try, as FIRST-LAST")
+    parser.add_argument("--seeds", required=True, help="seeds to try, in order, as FIRST-LAST or a list A,B,C")
     parser.add_argument("--seen", action="append", default=[], help="folder of a whole seed run whose windows count as drawn")
     parser.add_argument("--want", type=int, default=1, help="least number of unseen windows for a seed to be kept")
     parser.add_argument("--at-once", type=int, default=4, help="runs started side by side")
@@ -71,7 +72,11 @@ def written(folder, expected):
 
 def main():
     args = parse_arguments()
-    first, last = (int(part) for part in args.seeds.split("-"))
+    if "-" in args.seeds:
+        first, last = (int(part) for part in args.seeds.split("-"))
+        seeds = list(range(first, last + 1))
+    else:
+        seeds = [int(part) for part in args.seeds.split(",")]
     os.makedirs(args.work, exist_ok=True)
     pool = ProcessPoolExecutor(max_workers=4)
     seen = set()
@@ -83,8 +88,10 @@ def main():
         seen |= run["windows"]
         say(f"{folder}: {len(run['windows'])} windows drawn, {len(seen)} in all")
     lines = [f"# seed new_windows windows (column,row) of {args.config}"]
+    report = open(args.report, "w")
+    report.write(lines[0] + "\n")
     kept = []
-    pending = list(range(first, last + 1))
+    pending = list(seeds)
     running = {}
     while pending or running:
         while pending and len(running) < args.at_once:
@@ -103,9 +110,14 @@ def main():
                 except (SeedError, OSError) as error:
                     say(f"seed {seed}: FAIL: {error}")
                     return 1
+
+                # Remove the stopped run, whose window layouts take about 350 MB
+                shutil.rmtree(folder, ignore_errors=True)
                 new = cells - seen
                 line = f"{seed} {len(new)} " + " ".join(f"{column},{row}" for column, row in sorted(cells))
                 lines.append(line)
+                report.write(line + "\n")
+                report.flush()
                 if len(new) >= args.want:
                     kept.append(seed)
                     seen |= cells
@@ -116,8 +128,8 @@ def main():
     lines.append(f"# kept: {' '.join(map(str, kept))}")
     lines.append(f"# windows drawn by the seen runs and the kept seeds: {len(seen)}; never: "
                  + " ".join(f"{column},{row}" for column, row in never))
-    with open(args.report, "w") as report:
-        report.write("\n".join(lines) + "\n")
+    report.write("\n".join(lines[-2:]) + "\n")
+    report.close()
     say(f"kept seeds {' '.join(map(str, kept))}; {len(never)} windows not drawn; report in {args.report}")
     return 0
 
