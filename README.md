@@ -9,19 +9,22 @@ AXI4-Lite port on `clk_cfg` loads the coefficient pages and the matrix. The
 lane is hardened flat on ASAP7 at 1.125 GHz with eight SRAM macros, in a 6:1
 outline that abuts its sister lanes to the north and south.
 
-This is release 1.2 of the lane. It comes in two speed grades built from one
-commit and one RTL: `fdeq_lane` at 1.125 GHz, as released in 1.1, and
-`fdeq_lane_1250` at 1.25 GHz, in the same outline, pins and port budgets, so
-that either grade drops into the same stack. You choose the grade at build
-time: `make signoff` and `make handoff` build the 1.125 GHz grade into
-`build/fdeq_lane`, and `make signoff GRADE=1250` and `make handoff GRADE=1250`
-build the 1.25 GHz grade into `build/fdeq_lane_1250`. Both are signed off in
-the frozen outline from a clean checkout.
+This is release 1.3 of the lane. It comes in two speed grades built from one
+commit and one RTL: `fdeq_lane` at 1.125 GHz and `fdeq_lane_1250` at
+1.25 GHz, in the same outline, pins and port budgets, so that either grade
+drops into the same stack. You choose the grade at build time: `make signoff`
+and `make handoff` build the 1.125 GHz grade into `build/fdeq_lane`, and
+`make signoff GRADE=1250` and `make handoff GRADE=1250` build the 1.25 GHz
+grade into `build/fdeq_lane_1250`. Both are signed off in the frozen outline
+from a clean checkout. From release 1.3 on, both grades carry 750 spare cells
+at the same places, so that a functional fix found after the base layers are
+released can be made in metal and vias alone, and each grade's metal-only
+change stage has been rehearsed under sign-off's frozen check.
 
 ![Final layout by unit, west edge on the left](doc/images/fdeq_lane_units.png)
 
 The picture is drawn by `flow/unit_picture.py` from the final DEF of the
-1.125 GHz grade, run r14 (equal to that of r11); the 1.25 GHz grade's is in
+1.125 GHz grade, run r18; the 1.25 GHz grade's is in
 `doc/images/fdeq_lane_1250_units.png`.
 It outlines the eight register files and colours the cells of each unit.
 Samples enter on the west edge and leave on the east edge, and the stream
@@ -37,92 +40,128 @@ drawn by `flow/picture.tcl`.
 | 1.0 | 7d9988a | r09 | First signed-off release in the frozen outline, with the hand-off views |
 | 1.1 | e38def6 (layout; later commits change documents and report scripts only) | r11 | Hold repaired once on extracted wires, register files clocked ahead, scan chains stitched again after the clock tree, east band in data-flow order, final netlist proved equal to the cloned placement |
 | 1.2 | 92af0a6 (both layouts; later commits change documents and the crossing report only) | r14 | The 1.25 GHz grade `fdeq_lane_1250` beside the unchanged 1.125 GHz grade: synthesis at each grade's period, SLVT on the slowest paths, the crossing trees within 8 ps, M6 and M7 straps over the register files, port values referred to each port's own registers |
+| 1.3 | 53c83d5 (both layouts and rehearsals; later commits change documents, the feed point report and the DRC seed tools only) | r18 | 750 spare cells in both grades, the metal-only change stage with its frozen sign-off and a rehearsal in each grade, the ECO slack map, the `clk_cfg` chain of the 1.125 GHz grade trimmed toward balance at FF, excess hold buffers taken out |
 
-Releases 1.0 and 1.1 rebuild from their commits with the same commands.
+Releases 1.0 to 1.2 rebuild from their commits with the same commands.
 
 ## Targets and results
 
-Every figure comes from run r14 (`runs/r14_release_1_2.rst`), a sign-off of
+Every figure comes from run r18 (`runs/r18_release_1_3.rst`), a sign-off of
 both grades from a fresh clone with an empty `build/`, unless the last column
-names another run. The 1.125 GHz grade's layout is byte for byte that of
-release 1.1, so its figures equal those of r11. The figures of release 1.0 are
-in `runs/r09_clean_checkout.rst`.
+names another run. The figures of releases 1.0 to 1.2 are in the records of
+r09, r11 and r14.
 
 ### `fdeq_lane`, 1.125 GHz
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock `clk_core` | 888.89 ps at SS, 0.63 V, 100 C | setup slack +34.6 ps (SS), hold +10.1 ps (FF), TNS 0, in both modes | r14 |
-| Clock `clk_cfg` | `clk_core` / 2, tree within 30 ps of `clk_core` at the crossing registers | 2.4 ps apart at SS, 0.1 ps at FF | r14 |
-| Port skew allowance | crossings timed with up to 30 ps between the clock ports, either way | crossing hold +25.1 ps (FF), setup +116.7 ps (SS) with the 30 ps | r14 |
-| Throughput | 1.5 samples per cycle at N = 64 | 1.5000, over whole block periods | r14, bench `+test=workload` |
-| Latency | constant, at most 184 cycles | 144 cycles in every run | r14 |
-| Weighting slice | at most 9 register stages | 6 | r14 |
-| Stage balance | slowest minus fastest arithmetic stage under 177.8 ps | 113.0 ps routed | r14 |
-| Outline | 6:1, east-west, frozen at RTL freeze | die 306.18 x 51.03 um, 15,624.4 um2 | r14 |
-| Starting utilization | 52% | 52.3% at the floorplan, 55.0% routed | r11 |
-| Pins | sample input and AXI4-Lite west, output east, none north or south | 161 west, 58 east | r14 |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply pins on M9 | r14 |
-| Static IR drop | 2% per rail | VDD 1.76%, VSS 1.53% | r14 |
-| SLVT share | at most 28% of cells | 0% | r14 |
-| Size | about 52,000 cells plus 8 macros (planning estimate) | 42,442 placed cells plus 8 macros (38,295 synthesized) | r14 |
-| Coverage | 90% of lines and branches | 100% and 100% | r14 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r14 |
-| Register clones | from placed timing, equivalence, table with slack | 18 registers, 27 copies; cloned and final netlists proved equal | r11 |
-| Power | reported | 90.2 mW in the workload at TT | r14 |
+| Clock `clk_core` | 888.89 ps at SS, 0.63 V, 100 C; aim +25 ps in 1.3 | setup slack +29.8 ps (SS), hold +9.7 ps (FF), TNS 0, in both modes | r18 |
+| Clock `clk_cfg` | `clk_core` / 2, tree within 30 ps of `clk_core` at the crossing registers | 13.9 ps apart at SS, 1.3 ps at FF (trimmed toward FF) | r18 |
+| Port skew allowance | crossings timed with up to 30 ps between the clock ports, either way | crossing hold +20.0 ps (FF), setup +83.1 ps (SS, from an input port; +126.1 ps from registers) with the 30 ps | r18 |
+| Throughput | 1.5 samples per cycle at N = 64 | 1.5000, over whole block periods | r18, bench `+test=workload` |
+| Latency | constant, at most 184 cycles | 144 cycles in every run | r18 |
+| Weighting slice | at most 9 register stages | 6 | r18 |
+| Stage balance | slowest minus fastest arithmetic stage under 177.8 ps | 120.8 ps routed | r18 |
+| Outline | 6:1, east-west, frozen at RTL freeze | die 306.18 x 51.03 um, 15,624.4 um2 | r18 |
+| Utilization | 52% at the floorplan; at most 1 point over 1.2 routed | 52.3% at the floorplan, 55.75% routed (1.2: 54.96%) | r18 |
+| Pins | sample input and AXI4-Lite west, output east, none north or south | 161 west, 58 east | r18 |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply pins on M9 | r18 |
+| Static IR drop | 2% per rail | VDD 1.76%, VSS 1.53% | r18 |
+| SLVT share | at most 28% of cells | 0% | r18 |
+| Size | about 52,000 cells plus 8 macros (planning estimate) | 43,317 placed cells, 750 of them spares, plus 8 macros (38,295 synthesized) | r18 |
+| Spare cells | 90 logic and 30 register groups, reach at most 14 and 25 um | 750 cells, 99.3 um2; reach 13.39 and 22.27 um | r18 |
+| Metal-only change | rehearsal signs off with the frozen check, no cell added or moved | SIGNOFF PASS, inverter pair costs 31.0 ps | r17, r18 |
+| Hold buffers, wire | within 5% and 3% of 1.2 | 1,205 (1.2: 1,199), 224,745 um (1.2: 220,879) | r18 |
+| Coverage | 90% of lines and branches | 100% and 100% | r18 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r18 |
+| Register clones | from placed timing, equivalence, table with slack | 17 registers, 23 copies; cloned and final netlists proved equal | r18 |
+| Power | reported | 90.4 mW in the workload at TT | r18 |
 
 ### `fdeq_lane_1250`, 1.25 GHz
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock `clk_core` | 800.0 ps at SS, 0.63 V, 100 C; aim +10 ps | setup slack +33.9 ps (SS), hold +10.9 ps (FF), TNS 0, in both modes | r14 |
-| Clock `clk_cfg` | `clk_core` / 2, trees within 8 ps at SS at the crossing registers | 3.9 ps apart at SS, 4.0 ps at FF | r14 |
-| Port skew allowance | crossings timed with up to 30 ps between the clock ports, either way | crossing hold +21.5 ps (FF), setup +38.0 ps (SS, from the port `scan_in[0]`; +220.5 ps from registers) with the 30 ps | r14 |
-| Port budgets | the 1.1 budgets in ps | met; view summary passes at SS and FF | r14 |
-| Throughput | 1.5 samples per cycle at N = 64 | 1.5000 | r14, bench `+test=workload` |
-| Latency | constant, at most 184 cycles | 144 cycles in every run | r14 |
-| Weighting slice | at most 9 register stages | 6 | r14 |
-| Stage balance | slowest minus fastest arithmetic stage under 160 ps | 75.2 ps routed | r14 |
-| Outline, pins, layers | as 1.1 | die 306.18 x 51.03 um, 161 west, 58 east, signals M2 to M7, supply pins on M9; LEF equal to 1.1's but for its obstructions | r14 |
-| Static IR drop | 2% per rail, register files at 3.34 and 2.23 mW | VDD 1.39%, VSS 1.41% | r14 |
-| SLVT share | at most 28% of cells | 0.48% (216 cells) | r14 |
-| Size | reported | 44,642 placed cells plus 8 macros (40,123 synthesized) | r14 |
-| Coverage, mutants | as 1.1 | 100% and 100%; 27 of 30, 19 of 20 | r14 |
-| Power | reported | 100.9 mW in the workload at TT | r14 |
+| Clock `clk_core` | 800.0 ps at SS, 0.63 V, 100 C; aim +25 ps in 1.3 | setup slack +33.6 ps (SS), hold +10.8 ps (FF), TNS 0, in both modes | r18 |
+| Clock `clk_cfg` | `clk_core` / 2, trees within 8 ps at SS at the crossing registers | 0.3 ps apart at SS, 2.7 ps at FF | r18 |
+| Port skew allowance | crossings timed with up to 30 ps between the clock ports, either way | crossing hold +25.0 ps (FF), setup +36.8 ps (SS, from an input port; +100.7 ps from registers) with the 30 ps | r18 |
+| Port budgets | the 1.1 budgets in ps | met; view summary passes at SS and FF | r18 |
+| Throughput | 1.5 samples per cycle at N = 64 | 1.5000 | r18, bench `+test=workload` |
+| Latency | constant, at most 184 cycles | 144 cycles in every run | r18 |
+| Weighting slice | at most 9 register stages | 6 | r18 |
+| Stage balance | slowest minus fastest arithmetic stage under 160 ps | 93.9 ps routed | r18 |
+| Outline, pins, layers | as 1.1 | die 306.18 x 51.03 um, 161 west, 58 east, signals M2 to M7, supply pins on M9 | r18 |
+| Utilization | at most 1 point over 1.2 routed | 57.45% routed (1.2: 56.88%) | r18 |
+| Static IR drop | 2% per rail, register files at 3.34 and 2.23 mW | VDD 1.39%, VSS 1.41% | r18 |
+| SLVT share | at most 28% of cells | 1.3% (605 cells) | r18 |
+| Size | reported | 45,465 placed cells, 750 of them spares, plus 8 macros (40,123 synthesized) | r18 |
+| Spare cells | as the 1.125 GHz grade, at the same places | 750 cells, 99.3 um2; reach 13.39 and 22.17 um | r18 |
+| Metal-only change | rehearsal signs off with the frozen check, no cell added or moved | METAL2, inverter pair costs 40.7 ps | r17, r18 |
+| Hold buffers, wire | within 5% and 3% of 1.2 | 1,230 (1.2: 1,203), 237,578 um (1.2: 237,415) | r18 |
+| Coverage, mutants | as 1.1 | 100% and 100%; 27 of 30, 19 of 20 | r18 |
+| Power | reported | 101.1 mW in the workload at TT | r18 |
 
 The macros are the kit's `fakeregfile` register files, which have a typical
 timing view only and no layout. Every figure that depends on their timing or
 power is an estimate. Power and IR drop count each macro at its Liberty power
 plus the specified figure of the grade.
 
-### Release 1.2 against 1.1
+### Release 1.3 against 1.2
 
-| Figure | 1.1 (r11) | 1.2 grade 1250 (r14) |
-|---|---|---|
-| Sign-off setup slack at SS, both modes | +34.6 ps at 888.89 ps | +33.9 ps at 800 ps |
-| Sign-off hold slack at FF, both modes | +10.1 ps | +10.9 ps |
-| Synthesized cells, placed cells | 38,295, 42,442 | 40,123, 44,642 |
-| SLVT share | 0% | 0.48% |
-| Hold buffers | 1,199 | 1,203 |
-| Total wire length | 220,879 um | 237,415 um |
-| Workload power at TT | 90.2 mW | 100.9 mW |
-| Leakage of the cells at SS | 0.468 mW | 0.508 mW |
-| Static IR drop, VDD and VSS | 1.76%, 1.53% | 1.39%, 1.41% |
+| Figure | 1.2 grade 1125 (r14) | 1.3 grade 1125 (r18) | 1.2 grade 1250 (r14) | 1.3 grade 1250 (r18) |
+|---|---|---|---|---|
+| Placed cells, spares among them | 42,442 | 43,317, 750 | 44,642 | 45,465, 750 |
+| Spare cell area | none | 99.3 um2 | none | 99.3 um2 |
+| Utilization routed | 54.96% | 55.75% | 56.88% | 57.45% |
+| Sign-off setup slack at SS | +34.6 ps | +29.8 ps | +33.9 ps | +33.6 ps |
+| Sign-off hold slack at FF | +10.1 ps | +9.7 ps | +10.9 ps | +10.8 ps |
+| Hold buffers | 1,199 | 1,205 | 1,203 | 1,230 |
+| Total wire length | 220,879 um | 224,745 um | 237,415 um | 237,578 um |
+| Workload power at TT | 90.2 mW | 90.4 mW | 100.9 mW | 101.1 mW |
+| Static IR drop, VDD and VSS | 1.76%, 1.53% | 1.76%, 1.53% | 1.39%, 1.41% | 1.39%, 1.41% |
+| Spare reach, logic and register groups | none | 13.39, 22.27 um | none | 13.39, 22.17 um |
 
-The power split by group, the SLVT share by unit and the crossing slack both
-ways are in the record of r14. The readings that decided the grade's flow are
-in r12 and its trials in r13. The 1.125 GHz grade of 1.2 is the layout of 1.1.
+Every target of release 1.3 is met in both grades: setup at least +25 ps,
+hold at least +5 ps, IR drop within 2%, utilization up by at most one point,
+wire within 3% and hold buffers within 5%. The placement with spares and the
+checks before the first full sign-off are in r15, the hold buffer trials in
+r16, the rehearsals in r17, and the ECO slack map, generated from r18, in the
+plan.
+
+## Metal-only changes
+
+A functional fix after release is made on a grade's released final database,
+with its base layers unchanged, and signed off with a frozen check.
+
+1. Write a change list in `eco/` (see the plan, Metal-only changes): `take`
+   the spare cells, make `net`s, `cut` pins off their nets and `join` pins to
+   nets. Choose the spares from the ECO slack map and the spare inventory
+   (`build/NAME/reports/spares.tsv`).
+2. Run `make metal CHANGE_LIST=eco/NAME.FIX.changes` (and `GRADE=1250` for
+   the 1.25 GHz grade). The change lands in `build/NAME_metal/` with its GDS,
+   its timing before and after (`reports/metal_change.txt`) and the nets whose
+   wires moved (`reports/route_changes.txt`).
+3. Sign it off with `make signoff-metal`, which runs
+   `signoff/NAME_metal.toml`: the grade's locked limits, a `[frozen]` table
+   that keeps the base layers, pins, pin order, outline, clock tree, logic and
+   the supply layers from V7 up against the base's final DEF, and goals of no
+   cell added or moved. For a fix that changes the function, point
+   `files.synth` at the synthesized patched RTL and keep the RTL and test
+   patches in `eco/`.
+
+`make signoff` runs each grade's rehearsal, an inverter pair on a data net,
+after the base.
 
 ## Status
 
 Closed: the whole sign-off run of each grade, in both modes at SS, TT and FF,
-ends in SIGNOFF PASS, and every project check passes, the proofs of the cloned
-and the final netlist included (run r14). The release runs,
+ends in SIGNOFF PASS, every project check passes, the spare inventory and
+reach included, and each grade's rehearsal of a metal-only change ends in
+SIGNOFF PASS with its frozen check (run r18). The release runs,
 `signoff run signoff/fdeq_lane.toml --release` and
 `signoff run signoff/fdeq_lane_1250.toml --release`, are quoted in the record
-of r14. Nothing is pending, so the project keeps no `signoff/pending` list.
-The hand-off views and the integration notes of both grades are described in
-`doc/integration.rst`.
+of r18. Nothing is pending, so the project keeps no `signoff/pending` list.
+The hand-off views, the spare inventory and the integration notes of both
+grades are described in `doc/integration.rst`.
 
 Open, and written down in the records:
 
@@ -137,10 +176,14 @@ Open, and written down in the records:
   placement, final netlist covers them with `scan_en` at 0, and the scan
   shift check covers the chains.
 * Sign-off's DRC checks a draw of 38 of the die's 186 windows of 10 um in each
-  run. Twelve draws of each grade (`make drc-seeds`) all passed and saw 158
-  windows of the 1.125 GHz layout (r11) and 159 of the 1.25 GHz layout
-  (r14). The windows never drawn lie mostly over the register files, where
-  the 1.25 GHz grade adds M6 and M7 straps.
+  run. Further draws of the 1.3 layouts (`make drc-seeds`), chosen to reach
+  the windows over the macro columns first, all passed: 18 draws saw 179
+  windows of the 1.125 GHz grade and 17 draws 181 of the 1.25 GHz grade. The
+  7 and 5 windows never drawn hold few cells, most of them over the register
+  files, and are listed with their content in the record of r18.
+* The rehearsals measured the cost of an `INVx2` pair only. A complex spare
+  gate at the full reach is slower and unmeasured, so the ECO slack map takes
+  the whole pair's cost for one gate (r17).
 
 The RTL is frozen and shared by both grades. It changed once since the freeze
 of r06, in the configuration side only, to stage the I/Q matrix behind a
@@ -157,17 +200,19 @@ names those tools; the rest of the repository reaches them through
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, for both grades: sign-off lock, design and bench checks (with coverage and mutants for the 1.125 GHz grade; the RTL is the same), the flow through global placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check |
+| `make ci` | The test command, for both grades: sign-off lock, design and bench checks (with coverage and mutants for the 1.125 GHz grade; the RTL is the same), the flow through global placement with its checks, equivalence of the placed netlist, the early sign-off run, the floorplan check and the spare inventory of the placement |
 | `GRADE=1250` | Added to any target below, builds and checks the 1.25 GHz grade in `build/fdeq_lane_1250/` with `signoff/fdeq_lane_1250.toml` |
 | `make synth` | Synthesis into `build/fdeq_lane/synth/` |
 | `make final` | Floorplan, placement, cloning, clock tree, routing, ECO and final stage, with GDS and pictures |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/fdeq_lane/handoff/` |
-| `make signoff` | The whole flow, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make check-own` | The project's own checks: proofs of the cloned and the final netlist, scan shift, four-state reset, SLVT share, stage balance, slice depth and latency |
+| `make signoff` | The whole flow, the sign-off command, the project's own checks and the rehearsal of a metal-only change with its sign-off (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make check-own` | The project's own checks: proofs of the cloned and the final netlist, scan shift, four-state reset, SLVT share, stage balance, slice depth, latency, and the spare inventory and reach |
 | `make report-crossings`, `make report-hold` | Crossing paths of each corner, and hold buffers by stage and endpoint class |
 | `make readings`, `make report-power`, `make report-straps` | After `make signoff`: scan links, each repair stage's hold estimate against sign-off, the east band's units, the power by group of cells, and the current of each M9 feed point |
 | `make grade-readings` | Setup readings of a layout at the grade's period (`READING_STAGE`, `READING_SPEF_DIR`, `READING_REPAIR=1` for the trials of LVT sizing and SLVT moves), and the leakage at SS |
-| `make drc-seeds` | After `make final`: sign-off's DRC with further seeds, and the windows each one checked |
+| `make drc-seeds` | After `make final`: sign-off's DRC with further seeds (`DRC_SEEDS`), and the windows each one checked; `scripts/drc_seed_windows.py` finds which windows a seed will draw |
+| `make metal`, `make signoff-metal` | A metal-only change from a change list in `eco/` (`CHANGE_LIST`, the grade's rehearsal by default) on the final database, into `build/NAME_metal/`, and its sign-off with the frozen check |
+| `make check-spares`, `make eco-map` | The spare inventory after each stage and the spare reach; the ECO slack map of both grades after their sign-off runs |
 | `make sim` | The bench in the four-state simulator |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
@@ -184,9 +229,10 @@ changes.
 | `model/`, `tests/cases/` | The bit-exact reference model and the cases it generates |
 | `tb/` | The self-checking testbench and its runs |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | Floorplan, power grid, placement, cloning, clock tree, routing, ECO and final scripts, and the readings and hold reports of the final layout |
-| `scripts/` | The project's own checks: floorplan and scan targets, scan shift, four-state reset, SLVT share, stage balance, slice depth and latency; the view summary, the power split and the DRC seed table |
-| `signoff/` | The locked limits of each grade, the sign-off configurations and the lists of cloned registers that the clone stage writes |
+| `flow/` | Floorplan, power grid, placement with spare cells, cloning, clock tree, routing, ECO, final and metal-only change scripts, and the readings and hold reports of the final layout |
+| `scripts/` | The project's own checks: floorplan and scan targets, scan shift, four-state reset, SLVT share, stage balance, slice depth, latency and the spare inventory; the view summary, the power split, the ECO slack map, the route comparison of a change and the DRC seed tools |
+| `eco/` | The change lists of metal-only changes: each grade's rehearsal, and the broken lists of the stage's self-test |
+| `signoff/` | The locked limits of each grade, the sign-off configurations of each grade and its metal-only change, their shared settings, and the lists of cloned registers that the clone stage writes |
 | `designs/` | The design description of the 1.25 GHz grade, whose clocks differ from `design.json`'s |
 | `runs/` | The run table and a record of each run that decided something |
 | `tools/` | The tool layer |
