@@ -47,6 +47,15 @@ FINAL_EQ = python3 tools/final_equivalence.py --top $(TOP) $(addprefix --macro-l
 	--clock clk_core --clock clk_cfg --hold scan_en=0 --remove-port scan_out --threads 4 --wall $(FINAL_EQ_WALL)
 FINAL_EQ_WALL ?= 1200
 
+# Scope of a functional change: eqcheck sweeps every point of two netlists, then proves all but the expected registers
+CHANGE_EQ_TOOL_FILES := tools/change_equivalence.py tools/final_equivalence.py tools/clone_equivalence.py \
+	tools/equivalence.py tools/tools.mk
+CHANGE_EQ = python3 tools/change_equivalence.py --top $(TOP) $(addprefix --macro-lib ,$(MACRO_LIBS)) \
+	--clock clk_core --clock clk_cfg --threads 4 --wall $(CHANGE_EQ_WALL)
+CHANGE_EQ_WALL ?= 600
+# Final netlists only: scan links left out, as in the final check
+CHANGE_EQ_SCAN := --hold scan_en=0 --remove-port scan_out
+
 # Router: laypnr takes OpenROAD's command line and Tcl
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
 
