@@ -2,7 +2,7 @@
 # Spare cell inventory and reach
 
 # Start again inside the router when called from the shell, as
-# check_spares.tcl [--reach] [--self-test remove|move|reach] ODB PLAN CHAINS REPORT
+# check_spares.tcl [--reach] [--taken CHANGES] [--self-test remove|move|reach] ODB PLAN CHAINS REPORT
 if {[info commands ord::get_db] eq ""} {
   if {![info exists ::env(LAYOUT_ROUTER)]} {
     puts "spares: LAYOUT_ROUTER is not set; run it from make"
@@ -10,6 +10,7 @@ if {[info commands ord::get_db] eq ""} {
   }
   set ::env(SPARES_REACH) 0
   set ::env(SPARES_DAMAGE) ""
+  set ::env(SPARES_TAKEN) ""
   set files {}
   for {set index 0} {$index < [llength $argv]} {incr index} {
     set argument [lindex $argv $index]
@@ -18,12 +19,15 @@ if {[info commands ord::get_db] eq ""} {
     } elseif {$argument eq "--self-test"} {
       incr index
       set ::env(SPARES_DAMAGE) [lindex $argv $index]
+    } elseif {$argument eq "--taken"} {
+      incr index
+      set ::env(SPARES_TAKEN) [lindex $argv $index]
     } else {
       lappend files $argument
     }
   }
   if {[llength $files] != 4 || $::env(SPARES_DAMAGE) ni {"" remove move reach}} {
-    puts "spares: usage: check_spares.tcl \[--reach\] \[--self-test remove|move|reach\] ODB PLAN CHAINS REPORT"
+    puts "spares: usage: check_spares.tcl \[--reach\] \[--taken CHANGES\] \[--self-test remove|move|reach\] ODB PLAN CHAINS REPORT"
     exit 2
   }
   lassign $files ::env(SPARES_DATABASE) ::env(SPARES_PLAN) ::env(SPARES_CHAINS) ::env(SPARES_REPORT)
@@ -85,6 +89,28 @@ foreach file [list $database $::env(SPARES_PLAN) $::env(SPARES_CHAINS)] {
     exit 1
   }
 }
+
+# Read the spares that a change list takes, which count as used
+set taken {}
+if {$::env(SPARES_TAKEN) ne ""} {
+  if {![file exists $::env(SPARES_TAKEN)]} {
+    puts "spares: FAIL: $::env(SPARES_TAKEN) is missing"
+    exit 1
+  }
+  set channel [open $::env(SPARES_TAKEN)]
+  while {[gets $channel line] >= 0} {
+    set words [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
+    if {[lindex $words 0] eq "take"} {
+      lappend taken [lindex $words 1]
+    }
+  }
+  close $channel
+  if {[llength $taken] == 0} {
+    puts "spares: FAIL: $::env(SPARES_TAKEN) takes no spare"
+    exit 1
+  }
+}
+set used {}
 puts "spares: reading $database"
 read_db $database
 set block [ord::get_db_block]
@@ -287,6 +313,23 @@ dict for {kind group} $inventory {
             [microns $y] [$inst getOrient] $plan_x $plan_y $plan_orient]
         }
 
+        # Hold a taken spare to a driven input on every pin and a load on its output
+        if {[$inst getName] in $taken} {
+          lappend used [$inst getName]
+          foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+              continue
+            }
+            if {[$iterm isInputSignal] && [pin_driver $iterm] eq ""} {
+              fail "${prefix}_$name/[$mterm getName] is taken and left undriven"
+            } elseif {[$iterm isOutputSignal] && [pin_loads $iterm] == 0} {
+              fail "${prefix}_$name/[$mterm getName] is taken and drives nothing"
+            }
+          }
+          continue
+        }
+
         # Hold its connections to its kind
         set is_flop [string match SDFH* $cell]
         set is_tie [string match TIE* $cell]
@@ -388,6 +431,25 @@ if {$extra != 0} {
   fail "$extra spare instances are not in the inventory"
 }
 note "$checked spares of the inventory checked in [file tail $database], $moved groups moved off a keep-out or tap"
+
+# Mark the taken spares used, and count the free ones of each kind
+foreach name $taken {
+  if {$name ni $used} {
+    fail "$name is taken by [file tail $::env(SPARES_TAKEN)] but is no spare of the inventory"
+  }
+}
+if {[llength $taken] > 0} {
+  note "[llength $used] spares used by [file tail $::env(SPARES_TAKEN)]: [join [lsort $used] {, }]"
+  set free [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getName] ni $used} {
+      dict incr free [string map [list $cell_suffix {}] [[$inst getMaster] getName]]
+    }
+  }
+  foreach kind [lsort [dict keys $free]] {
+    note "free spares: [dict get $free $kind] $kind"
+  }
+}
 
 # Measure the reach: the farthest standard cell from a group of each kind
 if {$reach_only} {

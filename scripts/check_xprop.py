@@ -26,6 +26,11 @@ BROKEN_RESET = "rst_cfg_n"
 BROKEN_OUTPUT = "s_axi_bvalid"
 BUFFERS = {r"^(BUF|HB)": 0, r"^INV": 1}
 
+# Matrix registers and the bits that each reset value sets
+MATRIX_REGISTERS = ["staged_m00", "staged_m01", "staged_m10", "staged_m11", "m00", "m01", "m10", "m11"]
+MATRIX_BITS = 13
+MATRIX_RESETS = {"identity": {("staged_m00", 10), ("staged_m11", 10), ("m00", 10), ("m11", 10)}, "zero": set()}
+
 
 def say(text):
     gate_netlist.say("xprop", text)
@@ -37,6 +42,8 @@ def parse_arguments():
     parser.add_argument("--folder", required=True, help="folder of the simulation")
     parser.add_argument("--netlist", help="netlist to simulate")
     parser.add_argument("--break-reset", action="store_true", help="remove the reset of one register in a copy of the netlist")
+    parser.add_argument("--matrix", choices=sorted(MATRIX_RESETS),
+                        help="also hold the staged and committed matrix registers to this reset value")
     return parser.parse_args()
 
 
@@ -75,12 +82,42 @@ def break_reset(netlist):
     raise gate_netlist.NetlistError(f"no {BROKEN_RESET} input found in the next state of {register}")
 
 
-def write_bench(path, netlist):
+def net_reference(name):
+    """A hierarchical name of a net inside dut, escaped where it needs it."""
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        return f"dut.{name}"
+    return f"dut.\\{name.lstrip(chr(92))} "
+
+
+def matrix_checks(netlist, reset):
+    """The QN net of every matrix register and the level it must hold after a full reset."""
+    checks = []
+    for register in MATRIX_REGISTERS:
+        for bit in range(MATRIX_BITS):
+            name = f"\\u_cfg_core.{register}[{bit}]$_DFF_P_"
+            instance = netlist.instances.get(name)
+            if instance is None or len(instance.pins.get("QN", [])) != 1:
+                raise gate_netlist.NetlistError(f"no register {name} with a QN output")
+            level = 0 if (register, bit) in MATRIX_RESETS[reset] else 1
+            checks.append((f"{register}[{bit}]", net_reference(instance.pins["QN"][0]), level))
+    return checks
+
+
+def write_bench(path, netlist, matrix=None):
     """A bench that resets the lane from an unknown state with unknown data and watches the control outputs."""
     for name in CONTROL_OUTPUTS + QUIET_INPUTS + UNKNOWN_INPUTS + ["rst_core_n", "rst_cfg_n", "clk_core", "clk_cfg"]:
         if name not in netlist.ports:
             raise gate_netlist.NetlistError(f"the netlist has no port {name}")
     data_outputs = [name for name in DATA_OUTPUTS if name in netlist.ports]
+    checks = matrix_checks(netlist, matrix) if matrix else []
+    matrix_lines = [
+        "      // Read each matrix register's QN, which nothing has written since the reset",
+        *[f"      if ({reference} !== 1'b{level}) begin\n"
+          f"        $display(\"xprop: matrix register {label} has QN %b, 1'b{level} expected\", {reference});\n"
+          f"        matrix_wrong++;\n"
+          f"      end" for label, reference, level in checks],
+        f"      $display(\"xprop: matrix registers at the {matrix} reset value: %0d of {len(checks)}\", {len(checks)} - matrix_wrong);",
+    ] if checks else []
     lines = [
         "// Reset bench in four states",
         "",
@@ -99,6 +136,7 @@ def write_bench(path, netlist):
         "  int data_unknown_cycles [string];",
         "  int cycle = 0;",
         "  int unknown_at_start = 0;",
+        "  int matrix_wrong = 0;",
         "",
         "  fdeq_lane dut (.*);",
         "",
@@ -165,12 +203,15 @@ def write_bench(path, netlist):
         *[f"      note(\"{name}\", $isunknown({name}), 1'b0);" for name in data_outputs],
         "    end",
         "    if (cycle == RUN_CYCLES) begin",
+        *matrix_lines,
         "      $display(\"xprop: %0d control outputs unknown after the first edge\", unknown_at_start);",
         "      foreach (data_unknown_cycles[name]) begin",
         "        $display(\"xprop: data output %s unknown in %0d cycles, not judged\", name, data_unknown_cycles[name]);",
         "      end",
         "      if (unknown_at_start == 0) begin",
         "        $display(\"xprop: the lane did not start unknown, so the check shows nothing\");",
+        "        $display(\"BENCH FAIL\");",
+        "      end else if (matrix_wrong != 0) begin",
         "        $display(\"BENCH FAIL\");",
         "      end else if (unknown_cycles.size() == 0) begin",
         f"        $display(\"xprop: no control output unknown in cycles %0d to %0d\", CHECK_FROM, RUN_CYCLES - 1);",
@@ -217,7 +258,13 @@ def prepare(arguments):
     # Write the cell models, the bench and its run
     masters = {instance.master for instance in netlist.instances.values()}
     gate_netlist.kit_cell_models(masters, OWN_CELL_MODELS, os.path.join(folder, "cells.v"))
-    write_bench(os.path.join(folder, f"{BENCH_TOP}.sv"), netlist)
+    write_bench(os.path.join(folder, f"{BENCH_TOP}.sv"), netlist, arguments.matrix)
+    expectation = os.path.join(folder, "matrix.txt")
+    if arguments.matrix:
+        with open(expectation, "w") as matrix_file:
+            matrix_file.write(arguments.matrix + "\n")
+    elif os.path.exists(expectation):
+        os.remove(expectation)
     with open(os.path.join(folder, "runs.txt"), "w") as runs:
         runs.write("+test=reset_xprop\n")
     say(f"bench, cells and netlist written to {folder}")
@@ -247,6 +294,18 @@ def verdict(arguments):
             return 0
         say(f"self-test FAILED: with {BROKEN_RESET} cut, the check found {unknown or 'nothing'} unknown")
         return 1
+
+    # Hold the matrix to its expected reset value where one is given
+    expectation = os.path.join(arguments.folder, "matrix.txt")
+    if os.path.exists(expectation):
+        with open(expectation) as matrix_file:
+            matrix = matrix_file.read().strip()
+        counts = [re.match(r"xprop: matrix registers at the \S+ reset value: (\d+) of (\d+)", line) for line in lines]
+        counts = [match for match in counts if match]
+        if len(counts) != 1 or counts[0].group(1) != counts[0].group(2):
+            say(f"FAIL: the matrix registers do not all hold the {matrix} reset value; see {log_path}")
+            return 1
+        say(f"the matrix holds the {matrix} reset value in all {counts[0].group(2)} registers")
 
     if clean and not unknown and last == ["BENCH PASS"]:
         say(f"PASS: no control output unknown after reset")

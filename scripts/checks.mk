@@ -113,8 +113,11 @@ check-scan check-scan-selftest: private BENCH_FILES = $(SIM_DIR)/scan_shift_tb.s
 XPROP_DIR := $(CHECKS_DIR)/xprop
 XPROP_SELFTEST_DIR := $(CHECKS_DIR)/selftest/xprop
 
+# The matrix holds the identity after a full reset in release 1.3, and zero after functional change 1
+XPROP_MATRIX ?= identity
+
 check-xprop: $(CHECK_NETLIST)
-	python3 scripts/check_xprop.py prepare --folder $(XPROP_DIR) --netlist $(CHECK_NETLIST)
+	python3 scripts/check_xprop.py prepare --folder $(XPROP_DIR) --netlist $(CHECK_NETLIST) --matrix $(XPROP_MATRIX)
 	$(SIM_BENCH)
 	python3 scripts/check_xprop.py verdict --folder $(XPROP_DIR)
 

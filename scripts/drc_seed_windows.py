@@ -29,6 +29,7 @@ def parse_arguments():
     parser.add_argument("--seeds", required=True, help="seeds to try, in order, as FIRST-LAST or a list A,B,C")
     parser.add_argument("--seen", action="append", default=[], help="folder of a whole seed run whose windows count as drawn")
     parser.add_argument("--want", type=int, default=1, help="least number of unseen windows for a seed to be kept")
+    parser.add_argument("--target", default="", help="windows that count, as C,R C,R ...; all windows where empty")
     parser.add_argument("--at-once", type=int, default=4, help="runs started side by side")
     parser.add_argument("--work", required=True, help="folder for the stopped runs")
     parser.add_argument("--report", required=True)
@@ -77,6 +78,7 @@ def main():
         seeds = list(range(first, last + 1))
     else:
         seeds = [int(part) for part in args.seeds.split(",")]
+    target = {tuple(int(part) for part in window.split(",")) for window in args.target.split()}
     os.makedirs(args.work, exist_ok=True)
     pool = ProcessPoolExecutor(max_workers=4)
     seen = set()
@@ -114,6 +116,8 @@ def main():
                 # Remove the stopped run, whose window layouts take about 350 MB
                 shutil.rmtree(folder, ignore_errors=True)
                 new = cells - seen
+                if target:
+                    new &= target
                 line = f"{seed} {len(new)} " + " ".join(f"{column},{row}" for column, row in sorted(cells))
                 lines.append(line)
                 report.write(line + "\n")
@@ -124,7 +128,7 @@ def main():
                     say(f"seed {seed}: {len(new)} unseen windows, kept; {len(seen)} of {grid.columns * grid.rows} drawn")
                 else:
                     say(f"seed {seed}: {len(new)} unseen windows")
-    never = sorted(grid.all_cells() - seen) if grid else []
+    never = sorted((target or grid.all_cells()) - seen) if grid else []
     lines.append(f"# kept: {' '.join(map(str, kept))}")
     lines.append(f"# windows drawn by the seen runs and the kept seeds: {len(seen)}; never: "
                  + " ".join(f"{column},{row}" for column, row in never))
