@@ -42,6 +42,10 @@ EQ_DIR := $(BUILD)/eq
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/fix1.mk
+include eco/fix1_proof.mk
+include eco/fix1_picture.mk
+include eco/fix1_sources.mk
 
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
@@ -106,13 +110,15 @@ check-floorplan: $(PLACED_DEF)
 check-floorplan-selftest:
 	$(FLOORPLAN_CHECK) --self-test
 
-# Build to GDS from a clean checkout and run every check; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# Build to GDS from a clean checkout and run every check, then sign off the
+# rehearsal and functional change 1 on that base; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory signoff-metal
+	$(MAKE) --no-print-directory signoff-fix1
 
 # Sign off the metal-only change on the base with its frozen check
 METAL_SIGNOFF_CONFIG := signoff/$(NAME)_metal.toml
@@ -172,8 +178,10 @@ CI_SIGNOFF_CHECKS_1125 := lock,design,bench,coverage,mutants
 CI_SIGNOFF_CHECKS_1250 := lock,design,bench
 CI_SIGNOFF_CHECKS ?= $(CI_SIGNOFF_CHECKS_$(GRADE))
 CI_AFTER_PLACE := eq early check-floorplan check-spares-placed
+CI_FIX_STEPS := ci-signoff-fix1 fix1-scope
 CI_STEPS := ci-signoff place-ci $(CI_AFTER_PLACE) check-floorplan-selftest \
-  ci-signoff@1250 place-ci@1250 $(addsuffix @1250,$(CI_AFTER_PLACE))
+  ci-signoff@1250 place-ci@1250 $(addsuffix @1250,$(CI_AFTER_PLACE)) \
+  fix1-sources-check $(CI_FIX_STEPS) $(addsuffix @1250,$(CI_FIX_STEPS))
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)

@@ -294,11 +294,11 @@ ignored. The reset value is the value after a reset of both domains.
    * - 0x010
      - MATRIX0
      - read and write
-     - 0x0000_0400 (m00 = 1024, m01 = 0)
+     - 0, and 0x0000_0400 in release 1.3 (m00 = 1024, m01 = 0)
    * - 0x014
      - MATRIX1
      - read and write
-     - 0x0400_0000 (m10 = 0, m11 = 1024)
+     - 0, and 0x0400_0000 in release 1.3 (m10 = 0, m11 = 1024)
    * - 0x018
      - MATRIX_COMMIT
      - write only, reads 0
@@ -537,6 +537,14 @@ To change the matrix, you write MATRIX0 and MATRIX1 in either order, and then
 MATRIX_COMMIT. Reads of MATRIX0 and MATRIX1 return the staged values, so you
 can check them before the commit.
 
+From release 1.4, the staged and the committed matrix are zero after a reset
+of both domains. Every output beat is then zero, with ``out_valid`` and
+``out_block_start`` on their schedule, until the core acts on the first
+commit. A commit copies both staged rows, so a row that you have not written
+since that reset commits as zero. You must therefore write MATRIX0 and
+MATRIX1 before the first commit. A reset of one domain alone keeps both
+matrices.
+
 
 Resets
 ======
@@ -573,7 +581,8 @@ delayed signal.
    * - both
      - Clears the configuration state. The active page becomes 0, no swap is
        pending, ``swap_target`` becomes 0, the staged and the committed matrix
-       become the identity and the five counters become 0. The coefficient memories are never cleared.
+       become zero (the identity in release 1.3) and the five counters
+       become 0. The coefficient memories are never cleared.
      - ``rst_cfg_n`` low at a ``clk_cfg`` edge, and ``rst_core_n`` low at
        that edge or at the ``clk_core`` edge before it
 
@@ -678,3 +687,41 @@ Requests that meet
 The core acts on a write at the ``clk_core`` edge between the write's
 acceptance and its response. A testbench that knows the acceptance edge can
 therefore predict the outcome of every case above that involves the core side.
+
+
+Changes in release 1.4
+======================
+
+Release 1.4 changes one function of both grades. After a reset of both
+domains, the staged and the committed matrix are zero, where release 1.3 set
+them to the identity. The lane's output therefore stays zero until firmware
+has committed a matrix, so the undefined contents of a coefficient page that
+has not been loaded cannot reach the equalizer before then. The ports, the
+register map, the addresses, the latency and the schedule are those of
+release 1.3, and so is every output block once both rows have been written
+and committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - After a reset of both domains
+     - Release 1.3
+     - Release 1.4
+   * - MATRIX0, MATRIX1
+     - 0x0000_0400, 0x0400_0000
+     - 0, 0
+   * - Output beats until the first commit
+     - the weighted data through the identity
+     - zero
+   * - A row not written before a commit
+     - commits as its identity row
+     - commits as zero
+
+ID reads 0x4644_5131 in both releases. To tell a 1.4 lane from a 1.3 lane,
+you read MATRIX0 after a reset of both domains and before any write to it. It
+reads 0 on a 1.4 lane and 0x0000_0400 on a 1.3 lane.
+
+Firmware written for release 1.3 works on a 1.4 lane if it writes MATRIX0 and
+MATRIX1 before its first commit. Firmware that relied on the identity at reset
+gets zero outputs until it commits, and zero in a row that it has not written.

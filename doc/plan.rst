@@ -1098,3 +1098,65 @@ each grade's rehearsal. ``make eco-map`` generates the map after the sign-off
 runs of both grades.
 
 .. include:: eco_slack_map.rst
+
+
+Functional change 1 (release 1.4)
+=================================
+
+Release 1.4 changes the function of both grades for the first time since the
+RTL freeze. The rest of this plan describes release 1.3, which stays the base
+of 1.4, and holds for 1.4 wherever this section does not say otherwise. The
+interface document gives the change as firmware sees it.
+
+In release 1.3 a reset of both domains sets the staged and the committed
+matrix to the identity, so the output carries the weighted data from the
+reset on. The coefficient pages are never cleared, so a page that firmware has
+not yet loaded and swapped reaches the equalizer at full scale. From release
+1.4 that reset sets both matrices to zero. Every output beat is then zero, with
+``out_valid`` and ``out_block_start`` on their schedule, until the core acts
+on the first commit. A commit copies both staged rows, so a row that firmware
+has not written since the reset commits as zero. A reset of one domain alone
+keeps both matrices, as in 1.3.
+
+Only bit 10 of m00 and m11, in the staged and in the committed matrix, changes
+its reset value, in four registers of ``cfg_core``. No register is added or
+removed, and the ports, the register map, the latency and the schedule stay as
+in 1.3. The change is made in metal and vias alone on the base layers of
+release 1.3 (Spare cells and metal-only changes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - RTL
+     - ``rtl/``
+     - ``rtl/`` with ``eco/fix1/cfg_core.patch``, which gives
+       ``eco/fix1/rtl/cfg_core.v``
+   * - Testbench
+     - ``tb/fdeq_lane_tb.sv``
+     - the same with ``eco/fix1/fdeq_lane_tb.patch``, which gives
+       ``eco/fix1/tb/fdeq_lane_tb.sv``
+   * - Model
+     - ``--reset-matrix identity``, the default
+     - ``--reset-matrix zero``
+   * - Sign-off configuration
+     - ``signoff/NAME.toml``
+     - ``signoff/NAME_fix1.toml``
+
+``rtl/`` and ``tb/`` keep release 1.3, because the base layers are rebuilt from
+them. ``make fix1-sources`` writes the two patched files, and ``make
+fix1-sources-check`` fails where a committed copy differs from its patch.
+
+The fixed testbench keeps the twelve runs and the committed cases, which the
+model generates with the 1.3 reset value. Every run except the matrix run
+writes both rows and commits before its first sample, so its cases hold
+unchanged, and the setup of every run expects MATRIX0 and MATRIX1 to read 0.
+The matrix run stages row 0 alone and lets blocks 0 and 1 leave with zero
+beats. It then commits row 0, and the blocks that copy that commit must show
+zero in ``out_q``. It commits row 1 before the case's first staging, and goes
+on as in 1.3. ``make fix1-bench-demos`` shows that the release 1.3 testbench
+fails on the fixed RTL and the fixed testbench on the 1.3 RTL, each in every
+run at the MATRIX0 read after the reset.

@@ -161,20 +161,32 @@ report-hold: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	$(call layout_step,hold_buffers,$(LAYOUT_ENV) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/hold_buffers.tcl)
 
 # Hand-off views: each Liberty model comes from a session with its corner
-# alone, and from the SDC without set_driving_cell, which names the slow library
-HANDOFF := $(BUILD)/handoff
-HANDOFF_SDC := $(BUILD)/views.sdc
+# alone, and from the SDC without set_driving_cell, which names the slow library.
+# HANDOFF_BUILD names the layout that leaves the project, and HANDOFF_STAMP its stage stamp.
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_STAMP ?= $(STAMPS)/6_final.stamp
+HANDOFF := $(HANDOFF_BUILD)/handoff
+HANDOFF_SDC := $(HANDOFF_BUILD)/views.sdc
 LAYOUT_VIEWS := $(LAYOUT_FLOW)/stages/views.tcl
 
 # The clock arrival at each port's own registers, per corner, for the summary
-PORT_CLOCKS := $(BUILD)/reports/port_clocks
+PORT_CLOCKS := $(HANDOFF_BUILD)/reports/port_clocks
 
-handoff: $(HANDOFF)/$(LAYOUT_DESIGN).gds $(HANDOFF)/$(LAYOUT_DESIGN).lef $(HANDOFF)/$(LAYOUT_DESIGN)_ss.lib \
+# Run one view step with its log beside the layout it reads
+define view_step
+	@mkdir -p $(HANDOFF_BUILD)/logs
+	@echo "layout: $(1), log in $(HANDOFF_BUILD)/logs/$(1).log"
+	@{ $(2) < /dev/null 2>&1; echo $$? > $(HANDOFF_BUILD)/logs/$(1).status; } | tee $(HANDOFF_BUILD)/logs/$(1).log
+	@exit $$(cat $(HANDOFF_BUILD)/logs/$(1).status)
+endef
+
+.PHONY: handoff-views
+handoff-views: $(HANDOFF)/$(LAYOUT_DESIGN).gds $(HANDOFF)/$(LAYOUT_DESIGN).lef $(HANDOFF)/$(LAYOUT_DESIGN)_ss.lib \
   $(HANDOFF)/$(LAYOUT_DESIGN)_ff.lib $(HANDOFF)/$(LAYOUT_DESIGN).spef $(HANDOFF)/$(LAYOUT_DESIGN).v \
   $(HANDOFF)/$(LAYOUT_DESIGN).func.sdc $(HANDOFF)/$(LAYOUT_DESIGN).shift.sdc $(PORT_CLOCKS)_ss.tsv $(PORT_CLOCKS)_ff.tsv
 	@ls -l $(HANDOFF)
 	python3 scripts/view_summary.py $(VIEW_SUMMARY_ARGS) $(VIEW_PORT_ARGS) --lef $(HANDOFF)/$(LAYOUT_DESIGN).lef \
-	  --report $(BUILD)/reports/views.txt
+	  --report $(HANDOFF_BUILD)/reports/views.txt
 
 # Read the LEF and Liberty as the top will, with the outline frozen in the plan and the grade's period
 VIEW_SUMMARY_ARGS = --lib SS=$(HANDOFF)/$(LAYOUT_DESIGN)_ss.lib --lib FF=$(HANDOFF)/$(LAYOUT_DESIGN)_ff.lib \
@@ -192,7 +204,7 @@ VIEW_SELFTEST := $(BUILD)/checks/selftest/views
 # at the clock port alone is no test, since at 888.89 ps the outputs meet their budget
 # even from there.
 .PHONY: check-views-selftest
-check-views-selftest: handoff
+check-views-selftest: handoff-views
 	@mkdir -p $(VIEW_SELFTEST)
 	sed 's/SIZE 306.18 BY 51.03/SIZE 306.18 BY 52.02/' $(HANDOFF)/$(LAYOUT_DESIGN).lef > $(VIEW_SELFTEST)/wrong_outline.lef
 	@if python3 scripts/view_summary.py $(VIEW_SUMMARY_ARGS) $(VIEW_PORT_ARGS) --lef $(VIEW_SELFTEST)/wrong_outline.lef \
@@ -213,15 +225,15 @@ check-views-selftest: handoff
 	    echo "views: the summary failed on output registers clocked a period early, as it must"; \
 	fi
 
-$(HANDOFF)/$(LAYOUT_DESIGN).gds: $(BUILD)/6_final.gds
+$(HANDOFF)/$(LAYOUT_DESIGN).gds: $(HANDOFF_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(LAYOUT_DESIGN).spef: $(BUILD)/6_final.spef
+$(HANDOFF)/$(LAYOUT_DESIGN).spef: $(HANDOFF_BUILD)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(LAYOUT_DESIGN).v: $(BUILD)/6_final.v
+$(HANDOFF)/$(LAYOUT_DESIGN).v: $(HANDOFF_BUILD)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -237,32 +249,32 @@ $(HANDOFF_SDC): $(LAYOUT_SDC) FORCE
 	grep -v set_driving_cell $< | $(GRADE_SDC) > $@.part
 	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
 
-$(STAMPS)/views.stamp: $(STAMPS)/6_final.stamp FORCE
+$(HANDOFF_BUILD)/stamps/views.stamp: $(HANDOFF_STAMP) FORCE
 	@scripts/stamp.sh $@ $< $(LAYOUT_VIEWS) $(LAYOUT_SDC)
 
-$(HANDOFF)/$(LAYOUT_DESIGN).lef: $(STAMPS)/views.stamp $(BUILD)/6_final.odb
+$(HANDOFF)/$(LAYOUT_DESIGN).lef: $(HANDOFF_BUILD)/stamps/views.stamp $(HANDOFF_BUILD)/6_final.odb
 	@mkdir -p $(@D)
-	$(call layout_step,views_lef,$(LAYOUT_ENV) VIEW=lef VIEW_FILE=$@ $(LAYOUT_RUN) $(LAYOUT_VIEWS))
+	$(call view_step,views_lef,$(LAYOUT_ENV) BUILD=$(HANDOFF_BUILD) VIEW=lef VIEW_FILE=$@ $(LAYOUT_RUN) $(LAYOUT_VIEWS))
 
-$(HANDOFF)/$(LAYOUT_DESIGN)_ss.lib: $(STAMPS)/views.stamp $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(HANDOFF_SDC)
+$(HANDOFF)/$(LAYOUT_DESIGN)_ss.lib: $(HANDOFF_BUILD)/stamps/views.stamp $(HANDOFF_BUILD)/6_final.odb $(HANDOFF_BUILD)/6_final.spef $(HANDOFF_SDC)
 	@mkdir -p $(@D)
-	$(call layout_step,views_ss,$(LAYOUT_ENV) SDC=$(HANDOFF_SDC) VIEW=liberty VIEW_CORNER=slow VIEW_FILE=$@ \
+	$(call view_step,views_ss,$(LAYOUT_ENV) BUILD=$(HANDOFF_BUILD) SDC=$(HANDOFF_SDC) VIEW=liberty VIEW_CORNER=slow VIEW_FILE=$@ \
 	  $(LAYOUT_RUN) $(LAYOUT_VIEWS))
 
-$(HANDOFF)/$(LAYOUT_DESIGN)_ff.lib: $(STAMPS)/views.stamp $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(HANDOFF_SDC)
+$(HANDOFF)/$(LAYOUT_DESIGN)_ff.lib: $(HANDOFF_BUILD)/stamps/views.stamp $(HANDOFF_BUILD)/6_final.odb $(HANDOFF_BUILD)/6_final.spef $(HANDOFF_SDC)
 	@mkdir -p $(@D)
-	$(call layout_step,views_ff,$(LAYOUT_ENV) SDC=$(HANDOFF_SDC) VIEW=liberty VIEW_CORNER=fast VIEW_FILE=$@ \
+	$(call view_step,views_ff,$(LAYOUT_ENV) BUILD=$(HANDOFF_BUILD) SDC=$(HANDOFF_SDC) VIEW=liberty VIEW_CORNER=fast VIEW_FILE=$@ \
 	  $(LAYOUT_RUN) $(LAYOUT_VIEWS))
 
 # Tabulate the clock at each port's own registers, each corner alone as its Liberty model is
-$(PORT_CLOCKS)_ss.tsv: $(STAMPS)/views.stamp $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(HANDOFF_SDC)
+$(PORT_CLOCKS)_ss.tsv: $(HANDOFF_BUILD)/stamps/views.stamp $(HANDOFF_BUILD)/6_final.odb $(HANDOFF_BUILD)/6_final.spef $(HANDOFF_SDC)
 	@mkdir -p $(@D)
-	$(call layout_step,views_ports_ss,$(LAYOUT_ENV) SDC=$(HANDOFF_SDC) VIEW=ports VIEW_CORNER=slow VIEW_FILE=$@ \
+	$(call view_step,views_ports_ss,$(LAYOUT_ENV) BUILD=$(HANDOFF_BUILD) SDC=$(HANDOFF_SDC) VIEW=ports VIEW_CORNER=slow VIEW_FILE=$@ \
 	  $(LAYOUT_RUN) $(LAYOUT_VIEWS))
 
-$(PORT_CLOCKS)_ff.tsv: $(STAMPS)/views.stamp $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(HANDOFF_SDC)
+$(PORT_CLOCKS)_ff.tsv: $(HANDOFF_BUILD)/stamps/views.stamp $(HANDOFF_BUILD)/6_final.odb $(HANDOFF_BUILD)/6_final.spef $(HANDOFF_SDC)
 	@mkdir -p $(@D)
-	$(call layout_step,views_ports_ff,$(LAYOUT_ENV) SDC=$(HANDOFF_SDC) VIEW=ports VIEW_CORNER=fast VIEW_FILE=$@ \
+	$(call view_step,views_ports_ff,$(LAYOUT_ENV) BUILD=$(HANDOFF_BUILD) SDC=$(HANDOFF_SDC) VIEW=ports VIEW_CORNER=fast VIEW_FILE=$@ \
 	  $(LAYOUT_RUN) $(LAYOUT_VIEWS))
 
 # Readings of the final layout: scan links, each repair stage's hold estimate

@@ -23,6 +23,10 @@ COUNTER_MAX = 0xFFFF
 
 UNITS = ("forward", "weight", "inverse", "matrix")
 IDENTITY = (1024, 0, 0, 1024)
+ZERO = (0, 0, 0, 0)
+
+# Staged and committed matrix after a reset of both domains: the identity up to release 1.3, zero from 1.4
+RESET_MATRICES = {"identity": IDENTITY, "zero": ZERO}
 
 # A block copies the committed matrix at the edge that ends cycle T + 140
 MATRIX_COPY_CYCLE = 140
@@ -379,19 +383,21 @@ class MatrixRegisters:
     """Staged and committed I/Q matrix of the configuration side.
 
     A commit's time is the cycle that ends with the clk_core edge at which the
-    core acts on it, or None where the testbench alone knows it.
+    core acts on it, or None where the testbench alone knows it. reset_matrix is
+    the value of both copies after a reset of both domains.
     """
 
-    def __init__(self):
-        self.staged = list(IDENTITY)
-        self.committed = IDENTITY
+    def __init__(self, reset_matrix=IDENTITY):
+        self.reset_matrix = reset_matrix
+        self.staged = list(reset_matrix)
+        self.committed = reset_matrix
         self.commits = []
 
     def reset(self, core, cfg):
         # Clear both copies only while both domains are in reset
         if core and cfg:
-            self.staged = list(IDENTITY)
-            self.committed = IDENTITY
+            self.staged = list(self.reset_matrix)
+            self.committed = self.reset_matrix
             self.commits = []
 
     def write(self, row, word):
@@ -406,7 +412,7 @@ class MatrixRegisters:
 
     def block_matrix(self, start):
         """Return the matrix that a block starting in cycle start uses, or None if a commit's time is unknown."""
-        matrix = IDENTITY
+        matrix = self.reset_matrix
         for act_cycle, value in self.commits:
             if act_cycle is None:
                 return None
@@ -425,7 +431,7 @@ def dft(values, sign):
             for k in range(N)]
 
 
-def self_test(trials, seed):
+def self_test(trials, seed, reset_matrix):
     generator = random.Random(seed)
     failures = 0
 
@@ -505,24 +511,30 @@ def self_test(trials, seed):
     failures += framing.blocks[1].samples[OVERLAP - 1] != (0, BEATS - 1)
 
     # Check the matrix registers: staging, the copy edge and the resets
-    registers = MatrixRegisters()
+    registers = MatrixRegisters(reset_matrix)
     swapped = (0, 1024, 1024, 0)
     words = matrix_words(swapped)
     registers.write(0, words[0])
     registers.write(1, words[1])
-    staged_only = registers.committed == IDENTITY and registers.read(0) == words[0]
+    staged_only = registers.committed == reset_matrix and registers.read(0) == words[0]
     registers.commit(500)
     registers.reset(core=True, cfg=False)
     kept = registers.committed == swapped and registers.read(1) == words[1]
     at_edge = registers.block_matrix(500 - MATRIX_COPY_CYCLE)
     after_edge = registers.block_matrix(501 - MATRIX_COPY_CYCLE)
     registers.reset(core=True, cfg=True)
-    cleared = registers.committed == IDENTITY and registers.read(0) == matrix_words(IDENTITY)[0]
+    cleared = registers.committed == reset_matrix and registers.read(0) == matrix_words(reset_matrix)[0]
+
+    # Commit row 0 alone after the full reset, which leaves row 1 at its reset value
+    registers.write(0, words[0])
+    registers.commit(600)
+    one_row = registers.committed == swapped[:2] + reset_matrix[2:]
     outcomes = [acts_across_reset(offset) for offset in range(-2, 4)]
-    print(f"matrix registers: staged only {staged_only}, kept {kept}, block at the copy edge "
-          f"{at_edge}, next {after_edge}, cleared {cleared}, acts with a reset at -2 to 3 {outcomes}")
-    failures += not (staged_only and kept and cleared)
-    failures += at_edge != IDENTITY or after_edge != swapped
+    print(f"matrix registers, reset to {reset_matrix}: staged only {staged_only}, kept {kept}, "
+          f"block at the copy edge {at_edge}, next {after_edge}, cleared {cleared}, one row {one_row}, "
+          f"acts with a reset at -2 to 3 {outcomes}")
+    failures += not (staged_only and kept and cleared and one_row)
+    failures += at_edge != reset_matrix or after_edge != swapped
     failures += outcomes != [True, False, False, False, True, True]
 
     if failures:
@@ -537,9 +549,11 @@ def main():
     parser.add_argument("--self-test", action="store_true", help="check the model against exact transforms")
     parser.add_argument("--trials", type=int, default=40, help="blocks per self-test check")
     parser.add_argument("--seed", type=int, default=1, help="self-test seed")
+    parser.add_argument("--reset-matrix", choices=sorted(RESET_MATRICES), default="identity",
+                        help="matrix after a reset of both domains: identity (release 1.3) or zero (release 1.4)")
     arguments = parser.parse_args()
     if arguments.self_test:
-        return self_test(arguments.trials, arguments.seed)
+        return self_test(arguments.trials, arguments.seed, RESET_MATRICES[arguments.reset_matrix])
     parser.print_help()
     return 0
 
