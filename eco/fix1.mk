@@ -101,7 +101,7 @@ fix1-routes: $(FIX_BUILD)/6_final.odb
 
 # Run every own check of the change, or every self-test, and count them
 FIX_OWN_CHECKS := fix1-final-scope fix1-xprop fix1-scan fix1-slvt fix1-stages fix1-slice fix1-latency fix1-spares fix1-routes
-FIX_OWN_SELFTESTS := fix1-scope-selftest fix1-fifth-register fix1-xprop-selftest fix1-spares-selftest
+FIX_OWN_SELFTESTS := fix1-scope-selftest fix1-fifth-register fix1-xprop-selftest fix1-spares-selftest fix1-bench-demos
 
 .PHONY: check-own-fix1 check-own-fix1-selftest
 
