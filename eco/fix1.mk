@@ -184,3 +184,12 @@ CI_FIX_SIGNOFF_CHECKS_1250 := design,bench
 .PHONY: ci-signoff-fix1
 ci-signoff-fix1:
 	signoff run $(FIX_SIGNOFF_CONFIG) --only $(CI_FIX_SIGNOFF_CHECKS_$(GRADE))
+
+# Checksums of the base, rehearsal and change layouts: the DEF whole, and the
+# GDS without the time stamps that each write puts in its headers
+.PHONY: checksums
+checksums:
+	@mkdir -p $(FIX_BUILD)/reports
+	{ sha256sum $(BUILD)/6_final.def build/$(NAME)_metal/6_final.def $(FIX_BUILD)/6_final.def; \
+	  python3 scripts/gds_checksum.py $(BUILD)/6_final.gds build/$(NAME)_metal/6_final.gds $(FIX_BUILD)/6_final.gds; \
+	} | tee $(FIX_BUILD)/reports/checksums.txt
