@@ -193,3 +193,14 @@ checksums:
 	{ sha256sum $(BUILD)/6_final.def build/$(NAME)_metal/6_final.def $(FIX_BUILD)/6_final.def; \
 	  python3 scripts/gds_checksum.py $(BUILD)/6_final.gds build/$(NAME)_metal/6_final.gds $(FIX_BUILD)/6_final.gds; \
 	} | tee $(FIX_BUILD)/reports/checksums.txt
+
+# List the DRC windows that hold a changed net or a taken spare, and fail
+# while one of them is drawn by neither the sign-off run nor a further seed
+FIX_DRC_SEEDS_DIR := $(FIX_BUILD)/checks/drc_seeds
+
+.PHONY: fix1-drc-windows
+fix1-drc-windows: $(FIX_BUILD)/reports/route_changes.txt
+	python3 scripts/change_windows.py --base $(BUILD)/6_final.def --changed $(FIX_BUILD)/6_final.def \
+	  --changes $(FIX_CHANGE_LIST) --routes $(FIX_BUILD)/reports/route_changes.txt \
+	  $(addprefix --drawn ,$(wildcard build/signoff/$(FIX_NAME)) $(wildcard $(FIX_DRC_SEEDS_DIR)/seed*/)) \
+	  --report $(FIX_BUILD)/reports/drc_windows.txt
