@@ -13,7 +13,11 @@ against the requirements and the records of release 1.1. Runs r12 to r14
 record their cover. DR-19 to DR-22 come from a check of the plan of spare cells
 and metal-only changes of release 1.3 against the requirements, the flow
 scripts and records of release 1.2, and sign-off's rules for frozen designs
-and equivalence. Runs r15 to r18 record their cover.
+and equivalence. Runs r15 to r18 record their cover. DR-23 to DR-26 come
+from a check of the plan of functional change 1 of release 1.4 against the
+requirements, the 1.3 RTL, testbench, change stage and ECO slack map, and
+sign-off's rules for benches, equivalence and frozen checks. Run r19 records
+their cover.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +321,54 @@ and equivalence. Runs r15 to r18 record their cover.
        to fail on a spare moved into a strip
        (``check-floorplan-selftest``), and the inventory check, which holds
        every moved group off the keep-outs (20 groups moved, run r15).
+   * - DR-23
+     - The released testbench already has twelve runs, the most that
+       sign-off's design check accepts, so a new run for the zero outputs
+       after reset fails the design check of both changed layouts. If every
+       run instead commits the identity before its first sample, no run sees
+       the committed matrix's reset value, and a lost reset on it survives as
+       a mutant.
+     - serious
+     - The zero-output checks go into the patch of an existing run. The
+       matrix run lets its first blocks pass with the reset matrix and expects
+       zero outputs, valid on their schedule, before it commits.
+     - The fixed testbench's twelve runs (design check 14 of 14), its
+       coverage (100% of lines and branches) and mutants (27 of 30, 19 of 20)
+       on the fixed design, and the fixed testbench seen to fail on the 1.3
+       RTL in all twelve runs (``make fix1-bench-demos``, run r19).
+   * - DR-24
+     - The ECO slack map gives the configuration unit +53.3 ps at SS in the
+       1.25 GHz grade, and one gate at the full reach costs 40.7 ps. An
+       inverter and a NOR2 in series can cost about 81 ps, so a fix on a D
+       pin near the unit's worst slack fails setup.
+     - serious
+     - The setup slack at each of the four D pins is read in both grades
+       before the change lists are written, each gate in series is charged
+       the full-reach cost, one NOR2 on the clear term and an inverted data
+       bit already in the netlist is preferred, and a fix that does not fit
+       is reported, not forced.
+     - The readings before the change lists (276 to 431 ps at SS at the four
+       D pins, so one NOR2 each), and the slack of each changed D pin before
+       and after the change in both grades (``make fix1-slack``, run r19).
+   * - DR-25
+     - After a full reset, firmware writes MATRIX0 alone and commits. In 1.3
+       the unwritten row held the identity, so the Q outputs carried the
+       sample. In 1.4 that row commits as zero, so every Q output is zero,
+       while the plan claimed that every block after a commit matches 1.3.
+     - serious
+     - The interface states that a row not written since a full reset
+       commits as zero, so firmware writes both rows before its first commit,
+       and the patched runs stage both rows.
+     - The matrix run's one-row commit check in the fixed testbench, and the
+       interface's matrix update section and its section on release 1.4.
+   * - DR-26
+     - The plan called the gate that drove the old function a new spare once
+       its inputs were tied. The flow knows spares by name, so a later change
+       list that takes it stops, and tying its inputs needs a tie cell that
+       the change list takes.
+     - minor
+     - The cut gate is not counted as a spare. Its inputs stay connected and
+       its output drives nothing, as each change list records.
+     - The spare count of each changed layout with the taken spares marked
+       used (``fix1-spares``: 86 free ``NOR2x2``, no other kind used), and
+       the change lists' comments.

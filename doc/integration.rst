@@ -289,9 +289,14 @@ the lane's drop with your feed points (``[power]`` in
 Hand-off views
 ==============
 
-``make signoff`` and then ``make handoff`` build every view from a clean
-checkout into ``build/fdeq_lane/handoff/``, and with ``GRADE=1250`` into
-``build/fdeq_lane_1250/handoff/``, with the file names
+``make signoff`` and then ``make handoff`` build every view of release 1.4
+from a clean checkout into ``build/fdeq_lane_fix1/handoff/``, and with
+``GRADE=1250`` into ``build/fdeq_lane_1250_fix1/handoff/``. These are the
+views of functional change 1, made in metal on the base layers of release 1.3
+(Functional change 1, below), and ``base.txt`` beside them names that base
+with the checksums of its final DEF and GDS. ``make handoff-base`` writes the
+views of the 1.3 base into ``build/fdeq_lane/handoff/`` and
+``build/fdeq_lane_1250/handoff/``. Both sets have the file names
 ``fdeq_lane.gds``, ``fdeq_lane.lef``, ``fdeq_lane_ss.lib``,
 ``fdeq_lane_ff.lib``, ``fdeq_lane.v``, ``fdeq_lane.spef``,
 ``fdeq_lane.func.sdc`` and ``fdeq_lane.shift.sdc``. The GDS, netlist and SPEF
@@ -363,6 +368,39 @@ stage and the ECO slack map, which tells you for each arithmetic stage and
 control group of each grade whether a one-gate fix fits in metal alone. A
 metal-only release keeps the LEF and the Liberty models' pins, and changes
 the GDS, the netlist and the SPEF.
+
+
+Functional change 1
+===================
+
+Release 1.4 changes the reset value of the I/Q matrix. After a reset of both
+domains, the staged and the committed matrix are zero, where release 1.3 set
+them to the identity, so the lane outputs zero beats on their schedule until
+firmware commits a matrix. The interface document (Changes in release 1.4)
+gives the rule, and how firmware tells a 1.4 lane from a 1.3 lane: MATRIX0
+reads 0 after a reset of both domains on a 1.4 lane and 0x0000_0400 on a 1.3
+lane.
+
+Bring a 1.4 lane up in this order:
+
+#. Hold ``rst_core_n`` and ``rst_cfg_n`` low together for at least one
+   ``clk_cfg`` cycle, then release them.
+#. Load the coefficient page (COEF_A and COEF_B) and swap it in (SWAP).
+#. Write MATRIX0 and MATRIX1, then write MATRIX_COMMIT. Write both rows
+   before the first commit, because a row that is not written since the reset
+   commits as zero.
+#. Start the sample stream, or leave it running: until the commit takes
+   effect, every output beat is zero.
+
+The change is made in metal and vias alone. The outline, the pins, the pin
+order, the clock tree, the scan chains, the supply straps and every cell and
+its place are those of release 1.3, so the LEF and the Liberty models' pins
+are unchanged, and the GDS, the netlist and the SPEF change. Each grade's
+change rewires the D inputs of four registers to four spare ``NOR2x2`` cells
+(``eco/fdeq_lane.fix1.changes``, ``eco/fdeq_lane_1250.fix1.changes``). The
+gates that drove the old function stay in place with their inputs connected
+and their outputs open, and they are not spares. The spare inventory of each
+grade then holds 86 free ``NOR2x2`` cells and every other kind in full.
 
 
 SRAM macros

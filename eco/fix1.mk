@@ -54,7 +54,7 @@ fix1-slack: $(FIX_BUILD)/6_final.odb
 # Sign off the change, then run the own checks on the changed layout
 FIX_SIGNOFF_CONFIG := signoff/$(FIX_NAME).toml
 
-signoff-fix1: fix1
+signoff-fix1: fix1 $(FIX_NETLIST)
 	signoff run $(FIX_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory fix1-slack FIX_SLACK_SOURCE=signoff
 	$(MAKE) --no-print-directory check-own-fix1

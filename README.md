@@ -9,7 +9,7 @@ AXI4-Lite port on `clk_cfg` loads the coefficient pages and the matrix. The
 lane is hardened flat on ASAP7 at 1.125 GHz with eight SRAM macros, in a 6:1
 outline that abuts its sister lanes to the north and south.
 
-This is release 1.3 of the lane. It comes in two speed grades built from one
+This is release 1.4 of the lane. It comes in two speed grades built from one
 commit and one RTL: `fdeq_lane` at 1.125 GHz and `fdeq_lane_1250` at
 1.25 GHz, in the same outline, pins and port budgets, so that either grade
 drops into the same stack. You choose the grade at build time: `make signoff`
@@ -19,7 +19,16 @@ grade into `build/fdeq_lane_1250`. Both are signed off in the frozen outline
 from a clean checkout. From release 1.3 on, both grades carry 750 spare cells
 at the same places, so that a functional fix found after the base layers are
 released can be made in metal and vias alone, and each grade's metal-only
-change stage has been rehearsed under sign-off's frozen check.
+change stage has been rehearsed under sign-off's frozen check. Release 1.4
+is the first such fix: after a reset of both domains the I/Q matrix now reads
+zero instead of the identity, so the lane outputs zeros until firmware commits
+a matrix. It is made in metal and vias alone on the 1.3 base layers of both
+grades, and `make handoff` delivers the changed layouts.
+
+Firmware note: write MATRIX0 and MATRIX1 before the first MATRIX_COMMIT after
+a full reset, because a row that is not written commits as zero. MATRIX0 reads
+0 after a full reset on a 1.4 lane and 0x0000_0400 on a 1.3 lane
+(`doc/interface.rst`, Changes in release 1.4).
 
 ![Final layout by unit, west edge on the left](doc/images/fdeq_lane_units.png)
 
@@ -95,7 +104,7 @@ r09, r11 and r14.
 | SLVT share | at most 28% of cells | 1.3% (605 cells) | r18 |
 | Size | reported | 45,465 placed cells, 750 of them spares, plus 8 macros (40,123 synthesized) | r18 |
 | Spare cells | as the 1.125 GHz grade, at the same places | 750 cells, 99.3 um2; reach 13.39 and 22.17 um | r18 |
-| Metal-only change | rehearsal signs off with the frozen check, no cell added or moved | METAL2, inverter pair costs 40.7 ps | r17, r18 |
+| Metal-only change | rehearsal signs off with the frozen check, no cell added or moved | SIGNOFF PASS, inverter pair costs 40.7 ps | r17, r18 |
 | Hold buffers, wire | within 5% and 3% of 1.2 | 1,230 (1.2: 1,203), 237,578 um (1.2: 237,415) | r18 |
 | Coverage, mutants | as 1.1 | 100% and 100%; 27 of 30, 19 of 20 | r18 |
 | Power | reported | 101.1 mW in the workload at TT | r18 |
@@ -129,27 +138,51 @@ plan.
 
 ## Metal-only changes
 
-A functional fix after release is made on a grade's released final database,
-with its base layers unchanged, and signed off with a frozen check.
+A fix after release is made on a grade's released final database, with its
+base layers unchanged, and signed off with a frozen check. Functional change 1
+of release 1.4 was made this way, and its files show each step.
 
-1. Write a change list in `eco/` (see the plan, Metal-only changes): `take`
-   the spare cells, make `net`s, `cut` pins off their nets and `join` pins to
-   nets. Choose the spares from the ECO slack map and the spare inventory
-   (`build/NAME/reports/spares.tsv`).
-2. Run `make metal CHANGE_LIST=eco/NAME.FIX.changes` (and `GRADE=1250` for
-   the 1.25 GHz grade). The change lands in `build/NAME_metal/` with its GDS,
-   its timing before and after (`reports/metal_change.txt`) and the nets whose
-   wires moved (`reports/route_changes.txt`).
-3. Sign it off with `make signoff-metal`, which runs
-   `signoff/NAME_metal.toml`: the grade's locked limits, a `[frozen]` table
-   that keeps the base layers, pins, pin order, outline, clock tree, logic and
-   the supply layers from V7 up against the base's final DEF, and goals of no
-   cell added or moved. For a fix that changes the function, point
-   `files.synth` at the synthesized patched RTL and keep the RTL and test
-   patches in `eco/`.
+1. Fix the RTL and the testbench as patches in `eco/` (`eco/fix1/*.patch`),
+   which `make fix1-sources` applies to copies, and keep `rtl/` and `tb/` as
+   the base. Give the model an option for the new behaviour. Show that the
+   released testbench fails on the fixed RTL and the fixed testbench on the
+   base RTL (`make fix1-bench-demos`).
+2. Synthesize the fixed RTL with the grade's own script (`make fix1-synth`).
+   That netlist is the reference of the changed layout.
+3. Prove the base netlist against the fixed one (`make fix1-scope`). The
+   proof must fail at exactly the registers that the fix changes.
+4. Read the slack at those registers' D pins and on the paths into them
+   (`scripts/pin_slack.tcl`), charge every spare gate in series the full-reach
+   cost of the ECO slack map, and choose the nearest spares from the
+   inventory (`scripts/spare_choice.py`). Report a fix that does not fit in
+   metal instead of forcing it.
+5. Write one change list per grade, since the grades' gate and net names
+   differ, as described below.
+6. Build the change on the base (`make fix1`), read the slack before and
+   after (`make fix1-slack`), and sign it off (`make signoff-fix1`), which
+   also runs the own checks of the changed layout (`make check-own-fix1`).
 
-`make signoff` runs each grade's rehearsal, an inverter pair on a data net,
-after the base.
+A change list has four verbs: `take` a spare, make a `net`, `cut` a pin off
+its net and `join` a pin to a net (see the plan, Metal-only changes). `make
+metal CHANGE_LIST=eco/NAME.FIX.changes` runs the stage into
+`build/NAME_metal/` with its GDS, the setup slack before and after at each
+pin cut (`reports/metal_change.txt`) and the nets whose wires moved
+(`reports/route_changes.txt`). `make fix1` runs the same stage with the
+grade's list of functional change 1 into `build/NAME_fix1/`.
+
+The sign-off configuration of a change holds the grade's locked limits and a
+`[frozen]` table against the base's final DEF that keeps the base layers,
+pins, pin order, outline, clock tree and the supply layers from V7 up, with
+goals of no cell added or moved. A change that keeps the function, such as
+the rehearsal (`signoff/NAME_metal.toml`), also keeps the logic. A functional
+change (`signoff/NAME_fix1.toml`) leaves the logic out,
+names the fixed design description (`designs/NAME_fix1.json`) and takes the
+fixed netlist as `files.synth`, so that sign-off's equivalence check proves
+the change and its gate simulation runs the fixed testbench. Its goals also
+hold the cells removed and resized at zero.
+
+`make signoff` signs off each grade's base, then its rehearsal, an inverter
+pair on a data net, and then functional change 1.
 
 ## Status
 
