@@ -170,6 +170,7 @@ handoff: fix1
 	@{ echo "$(FIX_NAME): functional change 1 ($(FIX_CHANGE_LIST)) in metal and vias on the base layers of release 1.3"; \
 	  echo "base DEF $(BUILD)/6_final.def sha256 $$(sha256sum < $(BUILD)/6_final.def | cut -d ' ' -f 1)"; \
 	  echo "base GDS $(BUILD)/6_final.gds sha256 $$(sha256sum < $(BUILD)/6_final.gds | cut -d ' ' -f 1)"; \
+	  echo "base GDS without time stamps $$(python3 scripts/gds_checksum.py $(BUILD)/6_final.gds | cut -d ' ' -f 1)"; \
 	  echo "changed GDS $(FIX_BUILD)/6_final.gds sha256 $$(sha256sum < $(FIX_BUILD)/6_final.gds | cut -d ' ' -f 1)"; \
 	} > $(FIX_BUILD)/handoff/base.txt
 	cat $(FIX_BUILD)/handoff/base.txt
