@@ -200,7 +200,7 @@ ci:
 	        continue; \
 	    fi; \
 	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$target GRADE=$$grade; then \
+	    if MAKE="$(MAKE)" scripts/ci_step.sh $$target $$grade; then \
 	        echo "ci: $$step passed"; \
 	        passed=$$((passed + 1)); \
 	    else \
