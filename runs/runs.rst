@@ -314,3 +314,19 @@ placed cell area, macros included, in um2.
      - 0
      - 0
      - 8,475
+   * - r19 clean checkout, release 1.4, functional change 1, grade 1125
+     - metal-only change, SIGNOFF PASS
+     - +29.8 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     - 8,224
+   * - r19 clean checkout, release 1.4, functional change 1, grade 1250
+     - metal-only change, SIGNOFF PASS
+     - +33.6 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0
+     - 8,475

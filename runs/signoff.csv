@@ -29,6 +29,21 @@ fdeq_lane_1250,setup_slack_ns,0.033566
 fdeq_lane_1250,synth_cells,40123
 fdeq_lane_1250,timed_endpoints,35192
 fdeq_lane_1250,wire_length_um,237578
+fdeq_lane_1250_fix1,bench_latency_cycles,144
+fdeq_lane_1250_fix1,bench_samples_per_cycle,1.5
+fdeq_lane_1250_fix1,cell_area_um2,7058.37
+fdeq_lane_1250_fix1,core_area_um2,14751.9
+fdeq_lane_1250_fix1,die_area_um2,15624.4
+fdeq_lane_1250_fix1,excepted_endpoints,0
+fdeq_lane_1250_fix1,exceptions,2
+fdeq_lane_1250_fix1,hold_slack_ns,0.010768
+fdeq_lane_1250_fix1,latency_spread_cycles,0
+fdeq_lane_1250_fix1,period_ns,0.8
+fdeq_lane_1250_fix1,power_mw,101.126
+fdeq_lane_1250_fix1,setup_slack_ns,0.033566
+fdeq_lane_1250_fix1,synth_cells,40196
+fdeq_lane_1250_fix1,timed_endpoints,35192
+fdeq_lane_1250_fix1,wire_length_um,237641
 fdeq_lane_1250_metal,bench_latency_cycles,144
 fdeq_lane_1250_metal,bench_samples_per_cycle,1.5
 fdeq_lane_1250_metal,cell_area_um2,7058.37
@@ -44,6 +59,21 @@ fdeq_lane_1250_metal,setup_slack_ns,0.033564
 fdeq_lane_1250_metal,synth_cells,40123
 fdeq_lane_1250_metal,timed_endpoints,35192
 fdeq_lane_1250_metal,wire_length_um,237596
+fdeq_lane_fix1,bench_latency_cycles,144
+fdeq_lane_fix1,bench_samples_per_cycle,1.5
+fdeq_lane_fix1,cell_area_um2,6807.85
+fdeq_lane_fix1,core_area_um2,14751.9
+fdeq_lane_fix1,die_area_um2,15624.4
+fdeq_lane_fix1,excepted_endpoints,0
+fdeq_lane_fix1,exceptions,2
+fdeq_lane_fix1,hold_slack_ns,0.009746
+fdeq_lane_fix1,latency_spread_cycles,0
+fdeq_lane_fix1,period_ns,0.88889
+fdeq_lane_fix1,power_mw,90.4268
+fdeq_lane_fix1,setup_slack_ns,0.029765
+fdeq_lane_fix1,synth_cells,38417
+fdeq_lane_fix1,timed_endpoints,35176
+fdeq_lane_fix1,wire_length_um,224851
 fdeq_lane_metal,bench_latency_cycles,144
 fdeq_lane_metal,bench_samples_per_cycle,1.5
 fdeq_lane_metal,cell_area_um2,6807.85
