@@ -40,7 +40,12 @@ Samples enter on the west edge and leave on the east edge, and the stream
 runs west to east: forward transform, weighting slice between the macro
 columns, inverse transform, output select and matrix beside the east pins.
 The routed wires of the same layout are in `doc/images/fdeq_lane_layout.png`,
-drawn by `flow/picture.tcl`.
+drawn by `flow/picture.tcl`. The close-up pictures of functional change 1,
+`doc/images/fdeq_lane_fix1_change.png` and
+`doc/images/fdeq_lane_1250_fix1_change.png`, are drawn by
+`flow/change_picture.py` from the changed DEFs of run r19 (`make
+fix1-picture`), with the rewired registers, the taken spares, the cut gates
+and the touched wires marked.
 
 ## Releases
 
@@ -50,17 +55,45 @@ drawn by `flow/picture.tcl`.
 | 1.1 | e38def6 (layout; later commits change documents and report scripts only) | r11 | Hold repaired once on extracted wires, register files clocked ahead, scan chains stitched again after the clock tree, east band in data-flow order, final netlist proved equal to the cloned placement |
 | 1.2 | 92af0a6 (both layouts; later commits change documents and the crossing report only) | r14 | The 1.25 GHz grade `fdeq_lane_1250` beside the unchanged 1.125 GHz grade: synthesis at each grade's period, SLVT on the slowest paths, the crossing trees within 8 ps, M6 and M7 straps over the register files, port values referred to each port's own registers |
 | 1.3 | 53c83d5 (both layouts and rehearsals; later commits change documents, the feed point report and the DRC seed tools only) | r18 | 750 spare cells in both grades, the metal-only change stage with its frozen sign-off and a rehearsal in each grade, the ECO slack map, the `clk_cfg` chain of the 1.125 GHz grade trimmed toward balance at FF, excess hold buffers taken out |
+| 1.4 | 87a6b73 (both bases, rehearsals and changes; later commits change documents, records, report targets, the hand-off's base note and the CI step runner only) | r19 | Functional change 1: the I/Q matrix resets to zero, made in metal on the 1.3 base layers of both grades from four spare `NOR2x2` cells, with the fixed RTL and testbench as patches, scope proofs, and the changes' own sign-off configurations |
 
-Releases 1.0 to 1.2 rebuild from their commits with the same commands.
+Releases 1.0 to 1.3 rebuild from their commits with the same commands.
 
 ## Targets and results
 
-Every figure comes from run r18 (`runs/r18_release_1_3.rst`), a sign-off of
-both grades from a fresh clone with an empty `build/`, unless the last column
-names another run. The figures of releases 1.0 to 1.2 are in the records of
-r09, r11 and r14.
+Release 1.4 is functional change 1 in metal on the 1.3 base layers, so its
+layouts are the 1.3 layouts with four registers rewired. Its table comes from
+run r19 (`runs/r19_functional_change_1.rst`), which rebuilt both grades from a
+fresh clone with an empty `build/`, signed off each base, its rehearsal and
+its change, and released the changes with `--release`. The tables of the 1.3
+bases come from run r18 (`runs/r18_release_1_3.rst`) unless the last column
+names another run. Run r19 rebuilt both bases byte for byte, and their
+sign-off figures did not change. The figures of releases 1.0 to 1.2 are in
+the records of r09, r11 and r14.
 
-### `fdeq_lane`, 1.125 GHz
+### Release 1.4, both grades
+
+| Target | Specification | `fdeq_lane` (1.125 GHz) | `fdeq_lane_1250` (1.25 GHz) |
+|---|---|---|---|
+| Function | matrix zero after a full reset, outputs zero until the first commit | fixed testbench passes on RTL, synthesis netlist and final netlist | the same |
+| Sign-off | SIGNOFF PASS and `--release` PASS, frozen against the 1.3 base | SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed, record 17 of 17 | SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed, record 17 of 17 |
+| Frozen base | base layers, pins, pin order, outline, clock tree, V7 to M9 unchanged | 9 of 9 items, 0 changes | 9 of 9 items, 0 changes |
+| Cells | none added, moved, removed or resized | 0, 0, 0, 0; 18 nets rerouted | 0, 0, 0, 0; 18 nets rerouted |
+| Scope | the netlists differ at the next state of four registers alone | synthesis and final netlists: exactly the four | the same |
+| Setup at SS | at least +25 ps, both modes | +29.8 ps (1.3: +29.8) | +33.6 ps (1.3: +33.6) |
+| Hold at FF | at least +5 ps, both modes | +9.7 ps (1.3: +9.7) | +10.8 ps (1.3: +10.8) |
+| Changed D pins, setup at SS | reported, before and after | worst 338.8 ps before, 258.6 ps after | worst 276.4 ps before, 264.2 ps after |
+| Changed D pins, hold at FF | reported, before and after | worst 33.2 ps before, 14.0 ps after | worst 22.9 ps before, 17.8 ps after |
+| Static IR drop | 2% per rail | VDD 1.76%, VSS 1.53% | VDD 1.39%, VSS 1.41% |
+| Power | reported, workload at TT | 90.4 mW | 101.1 mW |
+| Wire | reported | 224,851 um (1.3: 224,745) | 237,641 um (1.3: 237,578) |
+| Spares taken | nearest `NOR2x2` to each register, one gate each | 4; 86 `NOR2x2` and every other kind left free | the same |
+| Change stage | scripted, run time | 16 s, routed in 2 s with no violation | 19 s, routed in 2 s with no violation |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 27 of 30, 19 of 20 | 100% and 100%; 27 of 30, 19 of 20 |
+| DRC | sign-off's draw and further draws over every window of the change | 16 windows, all drawn by sign-off's draw and 6 seeds; every draw passed | 9 windows, all drawn by sign-off's draw and 3 seeds; every draw passed |
+| Own checks | scope, reset value, scan, SLVT, stages, slice, latency, spares, routes | 9 of 9; self-tests 5 of 5 | 9 of 9; self-tests 5 of 5 |
+
+### 1.3 base, `fdeq_lane`, 1.125 GHz
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -86,7 +119,7 @@ r09, r11 and r14.
 | Register clones | from placed timing, equivalence, table with slack | 17 registers, 23 copies; cloned and final netlists proved equal | r18 |
 | Power | reported | 90.4 mW in the workload at TT | r18 |
 
-### `fdeq_lane_1250`, 1.25 GHz
+### 1.3 base, `fdeq_lane_1250`, 1.25 GHz
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -186,15 +219,16 @@ pair on a data net, and then functional change 1.
 
 ## Status
 
-Closed: the whole sign-off run of each grade, in both modes at SS, TT and FF,
-ends in SIGNOFF PASS, every project check passes, the spare inventory and
-reach included, and each grade's rehearsal of a metal-only change ends in
-SIGNOFF PASS with its frozen check (run r18). The release runs,
-`signoff run signoff/fdeq_lane.toml --release` and
-`signoff run signoff/fdeq_lane_1250.toml --release`, are quoted in the record
-of r18. Nothing is pending, so the project keeps no `signoff/pending` list.
-The hand-off views, the spare inventory and the integration notes of both
-grades are described in `doc/integration.rst`.
+Closed: functional change 1 of each grade ends in SIGNOFF PASS and in
+`signoff run signoff/NAME_fix1.toml --release` PASS, with its frozen check
+against the 1.3 base, no cell added, moved, removed or resized, and every own
+check of the changed layout passing (run r19). In the same clean-checkout run
+each 1.3 base rebuilt byte for byte, signed off again with SIGNOFF PASS, and
+its rehearsal did too. The first sign-off of each change in that run failed,
+because the make target did not yet build the fixed netlist that it reads;
+the record of r19 gives the fix and the second run. Nothing is pending, so
+the project keeps no `signoff/pending` list. The hand-off views of release 1.4
+and the bring-up order for firmware are described in `doc/integration.rst`.
 
 Open, and written down in the records:
 
@@ -214,13 +248,26 @@ Open, and written down in the records:
   windows of the 1.125 GHz grade and 17 draws 181 of the 1.25 GHz grade. The
   7 and 5 windows never drawn hold few cells, most of them over the register
   files, and are listed with their content in the record of r18.
+* Every window of the 1.4 changes was drawn by sign-off's DRC, in its own
+  draw or a further seed, and passed (r19). The windows of the 1.3 bases that
+  no draw reached are listed in r18.
+* The committed matrix's reset value of m00 or m11 at 1 instead of 0 (one
+  LSB) would pass the fixed testbench, since 1/2048 of a sample rounds to
+  zero and no output can show it (r19). The sign-off equivalence check and
+  the scope proofs cover the reset values.
+* The sign-off command once failed to start one of its own bench scripts in
+  its mutants check ("Text file busy", a race inside the command, seen in a
+  CI run of r19). `make ci` runs a step that meets this fault once more and
+  prints that it did (`scripts/ci_step.sh`); a second failure fails the step.
 * The rehearsals measured the cost of an `INVx2` pair only. A complex spare
   gate at the full reach is slower and unmeasured, so the ECO slack map takes
   the whole pair's cost for one gate (r17).
 
-The RTL is frozen and shared by both grades. It changed once since the freeze
-of r06, in the configuration side only, to stage the I/Q matrix behind a
-commit register (design review DR-13, run r07). The outline has not changed
+The RTL in `rtl/` is frozen and shared by both grades, and stays the 1.3
+base. It changed once since the freeze of r06, in the configuration side only,
+to stage the I/Q matrix behind a commit register (design review DR-13, run
+r07). Release 1.4 changes the function by a patch in `eco/fix1/` that a later
+full build of a derivative takes into `rtl/`. The outline has not changed
 since r06.
 
 ## Building and testing
@@ -233,12 +280,15 @@ names those tools; the rest of the repository reaches them through
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, for both grades: sign-off lock, design and bench checks (with coverage and mutants for the 1.125 GHz grade; the RTL is the same), the flow through global placement with its checks, equivalence of the placed netlist, the early sign-off run, the floorplan check and the spare inventory of the placement |
+| `make ci` | The test command, for both grades: sign-off lock, design and bench checks (with coverage and mutants for the 1.125 GHz grade; the RTL is the same), the flow through global placement with its checks, equivalence of the placed netlist, the early sign-off run, the floorplan check and the spare inventory of the placement; for functional change 1, the patched sources against their patches, the fixed design's design and bench checks and the scope proof of each grade (its coverage, mutants and layout are left to `make signoff`) |
 | `GRADE=1250` | Added to any target below, builds and checks the 1.25 GHz grade in `build/fdeq_lane_1250/` with `signoff/fdeq_lane_1250.toml` |
 | `make synth` | Synthesis into `build/fdeq_lane/synth/` |
 | `make final` | Floorplan, placement, cloning, clock tree, routing, ECO and final stage, with GDS and pictures |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/fdeq_lane/handoff/` |
-| `make signoff` | The whole flow, the sign-off command, the project's own checks and the rehearsal of a metal-only change with its sign-off (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | Release 1.4: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of functional change 1 in `build/fdeq_lane_fix1/handoff/`, with `base.txt` naming the 1.3 base; `make handoff-base` writes the 1.3 views into `build/fdeq_lane/handoff/` |
+| `make signoff` | The whole flow, the sign-off command and the project's own checks of the base, then the rehearsal of a metal-only change and functional change 1, each with its sign-off (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make fix1`, `make signoff-fix1`, `make check-own-fix1` | Functional change 1 from `eco/NAME.fix1.changes` on the final database into `build/NAME_fix1/`, its sign-off with the fixed design, and its own checks (`check-own-fix1-selftest` for their self-tests) |
+| `make fix1-sources`, `make fix1-synth`, `make fix1-scope`, `make fix1-bench-demos` | The patched RTL and testbench from their patches, the fixed RTL's synthesis, the scope proof of the base against the fixed netlist, and each testbench failing on the other RTL |
+| `make fix1-slack`, `make fix1-picture`, `make fix1-drc-windows`, `make checksums` | The changed D pins' slack before and after (`FIX_SLACK_SOURCE=signoff` on sign-off's parasitics), the close-up picture, the DRC windows of the change and the runs that drew them, and the checksums of the layouts |
 | `make check-own` | The project's own checks: proofs of the cloned and the final netlist, scan shift, four-state reset, SLVT share, stage balance, slice depth, latency, and the spare inventory and reach |
 | `make report-crossings`, `make report-hold` | Crossing paths of each corner, and hold buffers by stage and endpoint class |
 | `make readings`, `make report-power`, `make report-straps` | After `make signoff`: scan links, each repair stage's hold estimate against sign-off, the east band's units, the power by group of cells, and the current of each M9 feed point |
@@ -264,8 +314,8 @@ changes.
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Floorplan, power grid, placement with spare cells, cloning, clock tree, routing, ECO, final and metal-only change scripts, and the readings and hold reports of the final layout |
 | `scripts/` | The project's own checks: floorplan and scan targets, scan shift, four-state reset, SLVT share, stage balance, slice depth, latency and the spare inventory; the view summary, the power split, the ECO slack map, the route comparison of a change and the DRC seed tools |
-| `eco/` | The change lists of metal-only changes: each grade's rehearsal, and the broken lists of the stage's self-test |
-| `signoff/` | The locked limits of each grade, the sign-off configurations of each grade and its metal-only change, their shared settings, and the lists of cloned registers that the clone stage writes |
-| `designs/` | The design description of the 1.25 GHz grade, whose clocks differ from `design.json`'s |
+| `eco/` | The change lists of metal-only changes (each grade's rehearsal and functional change 1), the broken lists of the self-tests, the RTL and testbench patches of functional change 1 with the files they give, and its make targets |
+| `signoff/` | The locked limits of each grade, the sign-off configurations of each grade, its rehearsal and its functional change 1, their shared settings, and the lists of cloned registers that the clone stage writes |
+| `designs/` | The design descriptions of the 1.25 GHz grade, whose clocks differ from `design.json`'s, and of functional change 1 in each grade |
 | `runs/` | The run table and a record of each run that decided something |
 | `tools/` | The tool layer |
