@@ -266,7 +266,9 @@ change's first sign-off run stopped with two errors in each grade::
 
 The working builds had synthesized the fixed RTL by hand before any sign-off,
 so ``make signoff-fix1`` had never needed to build the netlist that the
-configuration names. Commit 87a6b73 makes the target depend on it. The
+configuration names. Commit 87a6b73 makes the target depend on it (it also
+carries first drafts of the README, the review table and the integration
+notes). The
 drivers were stopped (their logs are kept beside the clone), the clone was
 updated to 87a6b73, which changes no input of the base stages, and each grade
 ran ``make signoff-fix1 GRADE=G THREADS=6 SIGNOFF_FLAGS=--record``, which
