@@ -13,9 +13,10 @@ This is release 1.4 of the lane. It comes in two speed grades built from one
 commit and one RTL: `fdeq_lane` at 1.125 GHz and `fdeq_lane_1250` at
 1.25 GHz, in the same outline, pins and port budgets, so that either grade
 drops into the same stack. You choose the grade at build time: `make signoff`
-and `make handoff` build the 1.125 GHz grade into `build/fdeq_lane`, and
-`make signoff GRADE=1250` and `make handoff GRADE=1250` build the 1.25 GHz
-grade into `build/fdeq_lane_1250`. Both are signed off in the frozen outline
+and `make handoff` build the 1.125 GHz grade into `build/fdeq_lane` and its
+release 1.4 change into `build/fdeq_lane_fix1`, and `make signoff GRADE=1250`
+and `make handoff GRADE=1250` build the 1.25 GHz grade into
+`build/fdeq_lane_1250` and `build/fdeq_lane_1250_fix1`. Both are signed off in the frozen outline
 from a clean checkout. From release 1.3 on, both grades carry 750 spare cells
 at the same places, so that a functional fix found after the base layers are
 released can be made in metal and vias alone, and each grade's metal-only
