@@ -8,15 +8,51 @@ SHELL := /bin/bash
 TOP := fdeq_lane
 N ?= 64
 
-# Speed grade: 1125 builds fdeq_lane at 1.125 GHz, the default; 1250 builds fdeq_lane_1250 at 1.25 GHz
+# Level: 1125 builds fdeq_lane at 1.125 GHz, the default; 1250 builds fdeq_lane_1250 at 1.25 GHz;
+# compact builds the derivative fdeq_lane_compact, the 1.4 lane at 1.125 GHz in a shorter outline
 GRADE ?= 1125
-GRADE_NAMES := 1125:fdeq_lane 1250:fdeq_lane_1250
+GRADE_NAMES := 1125:fdeq_lane 1250:fdeq_lane_1250 compact:fdeq_lane_compact
 NAME := $(patsubst $(GRADE):%,%,$(filter $(GRADE):%,$(GRADE_NAMES)))
 ifeq ($(NAME),)
-$(error GRADE=$(GRADE) is not a grade; the grades are 1125 and 1250)
+$(error GRADE=$(GRADE) is not a level; the levels are 1125, 1250 and compact)
 endif
 DESIGN_JSON := $(if $(filter fdeq_lane,$(NAME)),design.json,designs/$(NAME).json)
 BUILD := build/$(NAME)
+
+# Each level's settings folder, and its outline, floorplan utilization and spare
+# grids (with the farthest move of a group off a keep-out) from the
+# specification, which the floorplan, spare and view checks hold the layout to. Both grades share the base's outline: 6:1 around the netlist at
+# 52%. The derivative keeps the base's height and is 4,876 sites of 0.054 um
+# long, from 60% at that height.
+LEVEL_SETTINGS_fdeq_lane := flow/fdeq_lane
+LEVEL_SETTINGS_fdeq_lane_1250 := flow/fdeq_lane
+LEVEL_SETTINGS_fdeq_lane_compact := flow/fdeq_lane_compact
+LEVEL_DIE_fdeq_lane := 306.18 51.03
+LEVEL_DIE_fdeq_lane_1250 := 306.18 51.03
+LEVEL_DIE_fdeq_lane_compact := 263.304 51.03
+LEVEL_UTILIZATION_PCT_fdeq_lane := 52
+LEVEL_UTILIZATION_PCT_fdeq_lane_1250 := 52
+LEVEL_UTILIZATION_PCT_fdeq_lane_compact := 60
+LEVEL_SPARE_GRID_fdeq_lane := logic=30x3 register=15x2 move=12
+LEVEL_SPARE_GRID_fdeq_lane_1250 := logic=30x3 register=15x2 move=12
+LEVEL_SPARE_GRID_fdeq_lane_compact := logic=26x3 register=13x2 move=13
+LEVEL_SUPPLY_fdeq_lane := signoff/fdeq_lane.supply.toml
+LEVEL_SUPPLY_fdeq_lane_1250 := signoff/fdeq_lane.supply.toml
+LEVEL_SUPPLY_fdeq_lane_compact := signoff/fdeq_lane_compact.supply.toml
+
+LAYOUT_SETTINGS := $(LEVEL_SETTINGS_$(NAME))
+LEVEL_DIE_WIDTH := $(word 1,$(LEVEL_DIE_$(NAME)))
+LEVEL_DIE_HEIGHT := $(word 2,$(LEVEL_DIE_$(NAME)))
+export FLOORPLAN_DIE := $(LEVEL_DIE_WIDTH)x$(LEVEL_DIE_HEIGHT)
+export FLOORPLAN_UTILIZATION_PCT := $(LEVEL_UTILIZATION_PCT_$(NAME))
+export SPARE_GRID := $(LEVEL_SPARE_GRID_$(NAME))
+
+# The derivative carries functional change 1 from the start, and has no change
+# of its own: its matrix resets to zero, and its own checks hold its floorplan
+COMPACT := $(filter fdeq_lane_compact,$(NAME))
+ifneq ($(COMPACT),)
+XPROP_MATRIX ?= zero
+endif
 
 # Read the sources and the grade's clock from the design description
 design_value = $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))$(1))")
@@ -100,7 +136,7 @@ cases:
 	python3 model/gen_cases.py
 
 # Hold the placed design's constraints and taps to the limits
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) $(if $(COMPACT),supply-sources-built)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # Check the placed design against the floorplan and scan targets, and the check against a bad input
@@ -111,14 +147,50 @@ check-floorplan-selftest:
 	$(FLOORPLAN_CHECK) --self-test
 
 # Build to GDS from a clean checkout and run every check, then sign off the
-# rehearsal and functional change 1 on that base; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# rehearsal and, in the grades, functional change 1 on that base;
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: final
+signoff: final $(if $(COMPACT),supply-sources-built)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory signoff-metal
-	$(MAKE) --no-print-directory signoff-fix1
+	$(if $(COMPACT),,$(MAKE) --no-print-directory signoff-fix1)
+
+# Sign-off supply feed points, one at the middle of each M9 strap of the level's
+# floorplan: supply-sources writes the committed file, supply-sources-built the
+# copy that sign-off compares with it, and supply-sources-check compares them here
+SUPPLY_SOURCES := $(LEVEL_SUPPLY_$(NAME))
+SUPPLY_STRAPS := $(BUILD)/reports/supply_straps.txt
+SUPPLY_BUILT := $(BUILD)/reports/supply.toml
+
+.PHONY: supply-sources supply-sources-built supply-sources-check supply-sources-selftest
+$(SUPPLY_STRAPS): $(BUILD)/1_floorplan.odb
+	@test -f $@
+
+supply-sources: $(SUPPLY_STRAPS)
+	python3 scripts/supply_sources.py $(SUPPLY_STRAPS) --level $(basename $(basename $(notdir $(SUPPLY_SOURCES)))) \
+	  --out $(SUPPLY_SOURCES)
+
+supply-sources-built: $(SUPPLY_STRAPS)
+	python3 scripts/supply_sources.py $(SUPPLY_STRAPS) --level $(basename $(basename $(notdir $(SUPPLY_SOURCES)))) \
+	  --out $(SUPPLY_BUILT)
+
+supply-sources-check: supply-sources-built
+	@if cmp -s $(SUPPLY_BUILT) $(SUPPLY_SOURCES); then \
+	    echo "supply sources: $(SUPPLY_SOURCES) equals the feed points of the floorplan's straps"; \
+	else \
+	    diff $(SUPPLY_SOURCES) $(SUPPLY_BUILT) | head -20; \
+	    echo "supply sources: $(SUPPLY_SOURCES) differs from the floorplan's straps; run make supply-sources"; exit 1; \
+	fi
+
+supply-sources-selftest:
+	python3 scripts/supply_sources.py --self-test --work $(CHECKS_DIR)/selftest/supply_sources
+
+# Show that the maps' summary fails on a missing and on an unparsed table
+.PHONY: map-summary-selftest
+map-summary-selftest:
+	python3 scripts/map_summary.py --self-test --work $(CHECKS_DIR)/selftest/maps
 
 # Sign off the metal-only change on the base with its frozen check
 METAL_SIGNOFF_CONFIG := signoff/$(NAME)_metal.toml
@@ -181,7 +253,21 @@ CI_AFTER_PLACE := eq early check-floorplan check-spares-placed
 CI_FIX_STEPS := ci-signoff-fix1 fix1-scope
 CI_STEPS := ci-signoff place-ci $(CI_AFTER_PLACE) check-floorplan-selftest \
   ci-signoff@1250 place-ci@1250 $(addsuffix @1250,$(CI_AFTER_PLACE)) \
-  fix1-sources-check $(CI_FIX_STEPS) $(addsuffix @1250,$(CI_FIX_STEPS))
+  fix1-sources-check $(CI_FIX_STEPS) $(addsuffix @1250,$(CI_FIX_STEPS)) \
+  place-ci@compact $(addsuffix @compact,$(CI_AFTER_PLACE))
+
+# The derivative's RTL and bench are functional change 1's, whose design and
+# bench checks CI runs above (ci-signoff-fix1), so its placement first holds its
+# design description to the same sources, bench and clocks
+DESIGN_REUSE_FROM := designs/fdeq_lane_fix1.json
+
+.PHONY: design-reuse-check design-reuse-selftest
+design-reuse-check:
+	python3 scripts/design_reuse.py $(DESIGN_JSON) --same-as $(DESIGN_REUSE_FROM)
+
+design-reuse-selftest:
+	python3 scripts/design_reuse.py $(DESIGN_JSON) --same-as $(DESIGN_REUSE_FROM) --self-test \
+	  --work $(CHECKS_DIR)/selftest/design_reuse
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)

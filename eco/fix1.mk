@@ -3,7 +3,8 @@
 FIX_NAME := $(NAME)_fix1
 FIX_BUILD := build/$(FIX_NAME)
 FIX_DESIGN_JSON := designs/$(FIX_NAME).json
-FIX_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(FIX_DESIGN_JSON)'))['files']))")
+# The derivative has no functional change of its own, and so no description of one
+FIX_RTL_FILES := $(if $(wildcard $(FIX_DESIGN_JSON)),$(shell python3 -c "import json; print(' '.join(json.load(open('$(FIX_DESIGN_JSON)'))['files']))"))
 FIX_SYNTH_DIR := $(FIX_BUILD)/synth
 FIX_NETLIST := $(FIX_SYNTH_DIR)/$(TOP).v
 

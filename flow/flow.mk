@@ -7,14 +7,14 @@ OPENROAD ?= openroad
 
 # The router needs -exit to end with a failing status on a script error
 LAYOUT_RUN = $(PNR) $(if $(filter -exit,$(PNR)),,-exit)
-LAYOUT_ENV = FLOW_DIR=$(LAYOUT_FLOW) DESIGN=$(LAYOUT_DESIGN) NETLIST=$(NETLIST) \
+LAYOUT_ENV = FLOW_DIR=$(LAYOUT_FLOW) DESIGN=$(LAYOUT_DESIGN) SETTINGS_DIR=$(LAYOUT_SETTINGS) NETLIST=$(NETLIST) \
   BUILD=$(BUILD) THREADS=$(THREADS) SDC=$(LAYOUT_SDC) GRADE=$(GRADE) GRADE_NAME=$(NAME)
 
-LAYOUT_COMMON := $(wildcard $(LAYOUT_FLOW)/lib/*.tcl) $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/setup.tcl
+LAYOUT_COMMON := $(wildcard $(LAYOUT_FLOW)/lib/*.tcl) $(LAYOUT_SETTINGS)/setup.tcl
 LAYOUT_FLOORPLAN := $(LAYOUT_FLOW)/stages/floorplan.tcl \
-  $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/floorplan.tcl $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/pdn.tcl
-LAYOUT_GLOBAL := $(LAYOUT_FLOW)/stages/global_place.tcl $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/global_place.tcl
-LAYOUT_PLACE := $(LAYOUT_FLOW)/stages/place.tcl $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/place.tcl
+  $(LAYOUT_SETTINGS)/floorplan.tcl $(LAYOUT_SETTINGS)/pdn.tcl
+LAYOUT_GLOBAL := $(LAYOUT_FLOW)/stages/global_place.tcl $(LAYOUT_SETTINGS)/global_place.tcl
+LAYOUT_PLACE := $(LAYOUT_FLOW)/stages/place.tcl $(LAYOUT_SETTINGS)/place.tcl $(LAYOUT_SETTINGS)/place_estimates.tcl
 
 # Run one step with its log in $(BUILD)/logs, and fail with it
 define layout_step
@@ -53,8 +53,9 @@ $(BUILD)/2_1_global.odb: $(STAMPS)/2_1_global.stamp $(BUILD)/1_floorplan.odb
 $(BUILD)/2_place.odb: $(STAMPS)/2_place.stamp $(BUILD)/2_1_global.odb
 	$(call layout_step,2_place,$(LAYOUT_ENV) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/place.tcl)
 
-# CI stops after global placement and checks constraints, macros and supplies
-place-ci: $(BUILD)/2_1_global.odb
+# CI stops after global placement and checks constraints, macros and supplies;
+# the derivative first holds its design description to the one CI checked
+place-ci: $(if $(COMPACT),design-reuse-check) $(BUILD)/2_1_global.odb
 	$(call layout_step,2_1_checks,$(LAYOUT_ENV) $(LAYOUT_RUN) $(LAYOUT_FLOW)/stages/ci_checks.tcl)
 
 # Give the later checks the layout and netlist of global placement
@@ -66,10 +67,23 @@ $(BUILD)/2_1_global.def $(BUILD)/2_1_global.v: $(BUILD)/2_1_global.odb
 
 # The floorplan check starts the router on itself with these
 export LAYOUT_ROUTER = $(LAYOUT_RUN)
-export LAYOUT_FLOW LAYOUT_DESIGN
+export LAYOUT_FLOW LAYOUT_DESIGN LAYOUT_SETTINGS
 export LAYOUT_PLACED_DEF = $(PLACED_DEF)
 
 layout-picture: $(BUILD)/2_place.png
+
+# Maps of a placed stage for judging a floorplan before routing: placement
+# density, global route congestion and the static drop estimate, with a summary
+MAP_STAGE ?= 2_place
+MAP_PREFIX := $(BUILD)/maps/$(MAP_STAGE)
+
+.PHONY: maps
+maps: $(MAP_PREFIX)_summary.txt
+
+$(MAP_PREFIX)_summary.txt: $(BUILD)/$(MAP_STAGE).odb $(LAYOUT_FLOW)/maps.tcl scripts/map_summary.py
+	$(call layout_step,$(MAP_STAGE)_maps,QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) MAP_DEF=$(BUILD)/$(MAP_STAGE).def \
+	  MAP_PREFIX=$(MAP_PREFIX) $(OPENROAD) -exit -no_splash $(LAYOUT_FLOW)/maps.tcl)
+	python3 scripts/map_summary.py $(MAP_PREFIX) --def $(BUILD)/$(MAP_STAGE).def --report $@
 
 $(BUILD)/%.png: $(BUILD)/%.odb
 	$(call layout_step,$*_picture,QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash $(LAYOUT_FLOW)/picture.tcl)
@@ -80,12 +94,12 @@ $(BUILD)/%.png: $(BUILD)/%.odb
 PRE_CTS_STAGE ?= 2_2_clone
 BACKEND_ENV = $(LAYOUT_ENV) PRE_CTS_STAGE=$(PRE_CTS_STAGE)
 BACKEND_LIBRARY := $(LAYOUT_FLOW)/lib/kit.tcl $(LAYOUT_FLOW)/lib/stage.tcl $(LAYOUT_FLOW)/lib/corners.tcl \
-  $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/setup.tcl
-LAYOUT_CTS := $(LAYOUT_FLOW)/stages/cts.tcl $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/cts.tcl $(LAYOUT_FLOW)/lib/clock_tree.tcl \
+  $(LAYOUT_SETTINGS)/setup.tcl
+LAYOUT_CTS := $(LAYOUT_FLOW)/stages/cts.tcl $(LAYOUT_SETTINGS)/cts.tcl $(LAYOUT_FLOW)/lib/clock_tree.tcl \
   $(LAYOUT_FLOW)/lib/ports.tcl
-LAYOUT_ROUTE := $(LAYOUT_FLOW)/stages/route.tcl $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/route.tcl $(LAYOUT_FLOW)/lib/clock_tree.tcl
-LAYOUT_ECO := $(LAYOUT_FLOW)/stages/eco.tcl $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/eco.tcl
-LAYOUT_FINAL := $(LAYOUT_FLOW)/stages/final.tcl $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/final.tcl \
+LAYOUT_ROUTE := $(LAYOUT_FLOW)/stages/route.tcl $(LAYOUT_SETTINGS)/route.tcl $(LAYOUT_FLOW)/lib/clock_tree.tcl
+LAYOUT_ECO := $(LAYOUT_FLOW)/stages/eco.tcl $(LAYOUT_SETTINGS)/eco.tcl
+LAYOUT_FINAL := $(LAYOUT_FLOW)/stages/final.tcl $(LAYOUT_SETTINGS)/final.tcl \
   $(LAYOUT_FLOW)/lib/clock_tree.tcl
 
 .PHONY: cts route eco final handoff
@@ -188,9 +202,9 @@ handoff-views: $(HANDOFF)/$(LAYOUT_DESIGN).gds $(HANDOFF)/$(LAYOUT_DESIGN).lef $
 	python3 scripts/view_summary.py $(VIEW_SUMMARY_ARGS) $(VIEW_PORT_ARGS) --lef $(HANDOFF)/$(LAYOUT_DESIGN).lef \
 	  --report $(HANDOFF_BUILD)/reports/views.txt
 
-# Read the LEF and Liberty as the top will, with the outline frozen in the plan and the grade's period
+# Read the LEF and Liberty as the top will, with the level's outline and period
 VIEW_SUMMARY_ARGS = --lib SS=$(HANDOFF)/$(LAYOUT_DESIGN)_ss.lib --lib FF=$(HANDOFF)/$(LAYOUT_DESIGN)_ff.lib \
-  --core-period-ps $(CORE_PERIOD_PS) --width 306.18 --height 51.03 $(VIEW_CONDITIONS)
+  --core-period-ps $(CORE_PERIOD_PS) --width $(LEVEL_DIE_WIDTH) --height $(LEVEL_DIE_HEIGHT) $(VIEW_CONDITIONS)
 
 # Read each arc at the top's conditions: the specification's 4 fF on every port, the
 # 60 ps slew limit at ASAP7 clock pins, and the input slew of a BUFx2_ASAP7_75t_L driver.
@@ -206,7 +220,11 @@ VIEW_SELFTEST := $(BUILD)/checks/selftest/views
 .PHONY: check-views-selftest
 check-views-selftest: handoff-views
 	@mkdir -p $(VIEW_SELFTEST)
-	sed 's/SIZE 306.18 BY 51.03/SIZE 306.18 BY 52.02/' $(HANDOFF)/$(LAYOUT_DESIGN).lef > $(VIEW_SELFTEST)/wrong_outline.lef
+	sed 's/SIZE $(LEVEL_DIE_WIDTH) BY $(LEVEL_DIE_HEIGHT)/SIZE $(LEVEL_DIE_WIDTH) BY 52.02/' $(HANDOFF)/$(LAYOUT_DESIGN).lef \
+	  > $(VIEW_SELFTEST)/wrong_outline.lef
+	@if cmp -s $(HANDOFF)/$(LAYOUT_DESIGN).lef $(VIEW_SELFTEST)/wrong_outline.lef; then \
+	    echo "views: the LEF does not give the outline $(LEVEL_DIE_WIDTH) by $(LEVEL_DIE_HEIGHT) um to break"; exit 1; \
+	fi
 	@if python3 scripts/view_summary.py $(VIEW_SUMMARY_ARGS) $(VIEW_PORT_ARGS) --lef $(VIEW_SELFTEST)/wrong_outline.lef \
 	  --report $(VIEW_SELFTEST)/views.txt; then \
 	    echo "views: the summary passed a LEF with the wrong outline"; exit 1; \

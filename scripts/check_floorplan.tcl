@@ -18,6 +18,7 @@ if {[info commands ord::get_db] eq ""} {
   }
   set ::env(FLOW_DIR) $::env(LAYOUT_FLOW)
   set ::env(DESIGN) $::env(LAYOUT_DESIGN)
+  set ::env(SETTINGS_DIR) $::env(LAYOUT_SETTINGS)
   set ::env(BUILD) [file dirname $::env(CHECK_DEF)]
   set ::env(CHECK_FLOORPLAN_DEF) [file join $::env(BUILD) 1_floorplan.def]
   if {[catch {exec {*}$::env(LAYOUT_ROUTER) [info script] <@ stdin >@ stdout 2>@ stderr} message options]} {
@@ -28,11 +29,22 @@ if {[info commands ord::get_db] eq ""} {
 }
 
 source $::env(FLOW_DIR)/lib/kit.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
+source $::env(SETTINGS_DIR)/setup.tcl
 
-# Targets of the specification
-set target_aspect_ratio 6.0
-set target_utilization_pct 52.0
+# Targets of the specification: the level's die and floorplan utilization come
+# from make (FLOORPLAN_DIE as WIDTHxHEIGHT in um, FLOORPLAN_UTILIZATION_PCT)
+foreach variable {FLOORPLAN_DIE FLOORPLAN_UTILIZATION_PCT} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    puts "check_floorplan: $variable is not set; run it from make with the level's targets"
+    exit 1
+  }
+}
+if {![regexp {^([0-9.]+)x([0-9.]+)$} $::env(FLOORPLAN_DIE) -> target_width target_height]} {
+  puts "check_floorplan: FLOORPLAN_DIE is $::env(FLOORPLAN_DIE), not WIDTHxHEIGHT"
+  exit 1
+}
+set target_aspect_ratio [expr {double($target_width) / $target_height}]
+set target_utilization_pct [expr {double($::env(FLOORPLAN_UTILIZATION_PCT))}]
 set utilization_tolerance_pct 2.0
 set target_chain_count 16
 set target_signal_top M7
@@ -78,10 +90,12 @@ set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Die outline 6:1, long axis east-west
+# Die outline of the level, long axis east-west
 set ratio [expr {double([$die dx]) / [$die dy]}]
-verdict outline [expr {abs($ratio - $target_aspect_ratio) < 0.01 && [$die dx] > [$die dy]}] \
-  [format "die %.2f x %.2f um, %.3f:1" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $ratio]
+set die_matches [expr {[$die dx] == round($target_width * $dbu) && [$die dy] == round($target_height * $dbu)}]
+verdict outline [expr {$die_matches && abs($ratio - $target_aspect_ratio) < 0.001 && [$die dx] > [$die dy]}] \
+  [format "die %.3f x %.3f um, %.3f:1 (target %s x %s um, %.3f:1)" [expr {double([$die dx]) / $dbu}] \
+    [expr {double([$die dy]) / $dbu}] $ratio $target_width $target_height $target_aspect_ratio]
 
 # Utilization at the floorplan
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
@@ -101,13 +115,24 @@ while {[gets $floorplan line] >= 0} {
 close $floorplan
 set utilization [expr {100 * $used_area / $core_area}]
 set setting_pct [expr {100 * $target_utilization}]
-verdict utilization [expr {abs($utilization - $target_utilization_pct) <= $utilization_tolerance_pct && $setting_pct == $target_utilization_pct}] \
+verdict utilization [expr {abs($utilization - $target_utilization_pct) <= $utilization_tolerance_pct && abs($setting_pct - $target_utilization_pct) < 1e-6}] \
   [format "%.1f%% at the floorplan (target %.0f%% within %.0f points), core %.1f um2" \
     $utilization $target_utilization_pct $utilization_tolerance_pct $core_area]
 
-# Macros upright, flush with a core edge, pins toward the centre line
+# Macros upright, flush with a core edge, pins toward the centre line of the
+# macro block, which is the weighting strip's (the core's in the grades)
 set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
-set center_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set macro_centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_centres [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0}]
+  }
+}
+if {[llength $macro_centres] == 0} {
+  puts "check_floorplan: FAIL: the layout has no macro"
+  exit 1
+}
+set center_x [expr {([tcl::mathfunc::min {*}$macro_centres] + [tcl::mathfunc::max {*}$macro_centres]) / 2.0}]
 set macro_faults {}
 set coefficient_edges {}
 set macros {}

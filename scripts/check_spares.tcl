@@ -33,6 +33,7 @@ if {[info commands ord::get_db] eq ""} {
   lassign $files ::env(SPARES_DATABASE) ::env(SPARES_PLAN) ::env(SPARES_CHAINS) ::env(SPARES_REPORT)
   set ::env(FLOW_DIR) $::env(LAYOUT_FLOW)
   set ::env(DESIGN) $::env(LAYOUT_DESIGN)
+  set ::env(SETTINGS_DIR) $::env(LAYOUT_SETTINGS)
   set ::env(BUILD) [file dirname $::env(SPARES_DATABASE)]
   if {[catch {exec {*}$::env(LAYOUT_ROUTER) [info script] <@ stdin >@ stdout 2>@ stderr} message options]} {
     set status [lindex [dict get $options -errorcode] end]
@@ -43,18 +44,41 @@ if {[info commands ord::get_db] eq ""} {
 
 source $::env(FLOW_DIR)/lib/kit.tcl
 
-# Inventory of the specification: grid columns, rows and cells of each kind
-set inventory {
-  logic {30 3 {INVx2 NAND2x2 NOR2x2 AOI22x1 XNOR2x1 TIELOx1}}
-  register {15 2 {SDFHx1 SDFHx1 BUFx2 OAI22x1 AO22x1 TIELOx1 TIEHIx1}}
+# Inventory of the specification: cells of each kind of group, and the level's
+# grid columns and rows and the farthest move of a group off a keep-out, in um,
+# from make (SPARE_GRID, as logic=COLUMNSxROWS register=COLUMNSxROWS move=UM)
+set group_cells {
+  logic {INVx2 NAND2x2 NOR2x2 AOI22x1 XNOR2x1 TIELOx1}
+  register {SDFHx1 SDFHx1 BUFx2 OAI22x1 AO22x1 TIELOx1 TIEHIx1}
+}
+if {![info exists ::env(SPARE_GRID)] || $::env(SPARE_GRID) eq ""} {
+  puts "spares: FAIL: SPARE_GRID is not set; run it from make with the level's spare grids"
+  exit 1
+}
+set inventory {}
+set most_move ""
+foreach item [split $::env(SPARE_GRID)] {
+  if {$item eq ""} {
+    continue
+  }
+  if {[regexp {^move=([0-9.]+)$} $item -> most_move]} {
+    continue
+  }
+  if {![regexp {^(logic|register)=([0-9]+)x([0-9]+)$} $item -> kind columns rows] || [dict exists $inventory $kind]} {
+    puts "spares: FAIL: SPARE_GRID item $item is not logic=CxR or register=CxR, once each"
+    exit 1
+  }
+  dict set inventory $kind [list $columns $rows [dict get $group_cells $kind]]
+}
+if {[dict size $inventory] != 2 || $most_move eq ""} {
+  puts "spares: FAIL: SPARE_GRID $::env(SPARE_GRID) does not give both kinds of group and the move"
+  exit 1
 }
 set cell_suffix _ASAP7_75t_L
 
 # Reach limits of the specification, Manhattan, in um
 set reach_limit {logic 14.0 register 25.0}
 
-# Farthest a group may stand from its grid point where the point is on a keep-out, in um
-set most_move 12.0
 
 set database $::env(SPARES_DATABASE)
 set damage $::env(SPARES_DAMAGE)
@@ -73,6 +97,8 @@ proc note {line} {
   lappend ::lines $line
   puts "spares: $line"
 }
+
+note "inventory: [join [lmap {kind group} $inventory {format "%s %d by %d" $kind [lindex $group 0] [lindex $group 1]}] {, }], moves up to $most_move um"
 
 proc dbu_of {microns} {
   return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -431,6 +457,47 @@ if {$extra != 0} {
   fail "$extra spare instances are not in the inventory"
 }
 note "$checked spares of the inventory checked in [file tail $database], $moved groups moved off a keep-out or tap"
+
+# Count the spare flops by clock, and hold each clk_cfg spare flop within the
+# register reach of a register that clk_cfg clocks, so that a change on that
+# clock finds its spare beside the configuration unit
+set spare_clocks [dict create]
+set config_spares {}
+set config_registers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [source_port [$inst findITerm CLK]]
+  set box [$inst getBBox]
+  set place [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  if {[string match spare_* [$inst getName]]} {
+    dict incr spare_clocks [expr {$clock eq "" ? "no clock" : $clock}]
+    if {$clock eq "clk_cfg"} {
+      lappend config_spares [list [$inst getName] {*}$place]
+    }
+  } elseif {$clock eq "clk_cfg"} {
+    lappend config_registers $place
+  }
+}
+note "spare flops by clock: [join [lmap {clock count} $spare_clocks {format "%d on %s" $count $clock}] {, }]"
+if {[llength $config_spares] == 0} {
+  fail "no spare flop takes clk_cfg"
+}
+set register_limit [dict get $reach_limit register]
+foreach spare $config_spares {
+  lassign $spare name x y
+  set nearest 1e12
+  foreach place $config_registers {
+    set nearest [expr {min($nearest, abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]))}]
+  }
+  if {[microns $nearest] > $register_limit} {
+    fail [format "%s takes clk_cfg %.2f um from the nearest clk_cfg register, over %.1f um" $name [microns $nearest] \
+      $register_limit]
+  }
+}
+note [format "%d clk_cfg spare flops, each within %.1f um of one of %d clk_cfg registers" [llength $config_spares] \
+  $register_limit [llength $config_registers]]
 
 # Mark the taken spares used, and count the free ones of each kind
 foreach name $taken {

@@ -23,6 +23,7 @@ if {[info commands ord::get_db] eq ""} {
   lassign $files ::env(STAGES_DATABASE) ::env(STAGES_SDC) ::env(STAGES_TABLE)
   set ::env(FLOW_DIR) $::env(LAYOUT_FLOW)
   set ::env(DESIGN) $::env(LAYOUT_DESIGN)
+  set ::env(SETTINGS_DIR) $::env(LAYOUT_SETTINGS)
   set ::env(BUILD) [file dirname $::env(STAGES_DATABASE)]
   if {[catch {exec {*}$::env(LAYOUT_ROUTER) [info script] <@ stdin >@ stdout 2>@ stderr} message options]} {
     set status [lindex [dict get $options -errorcode] end]
@@ -32,7 +33,7 @@ if {[info commands ord::get_db] eq ""} {
 }
 
 source $::env(FLOW_DIR)/lib/kit.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
+source $::env(SETTINGS_DIR)/setup.tcl
 source $::env(FLOW_DIR)/lib/stage_names.tcl
 
 # Limit of the specification, a share of the clk_core period

@@ -18,7 +18,7 @@ SLICE_LAST := ^u_bin_weight\.y_(lo|hi)\[
 .PHONY: check-slice-selftest check-latency-selftest
 
 # Clone high-fanout control registers from placed timing
-LAYOUT_CLONE := $(LAYOUT_FLOW)/stages/clone.tcl $(LAYOUT_FLOW)/$(LAYOUT_DESIGN)/clone.tcl
+LAYOUT_CLONE := $(LAYOUT_FLOW)/stages/clone.tcl $(LAYOUT_SETTINGS)/clone.tcl
 CLONED_NETLIST := $(BUILD)/2_2_clone.v
 
 clone: $(BUILD)/2_2_clone.odb
@@ -202,9 +202,10 @@ check-spares-selftest: $(BUILD)/6_final.odb
 	$(call SPARE_SELFTEST,reach)
 
 # Run every check, or every self-test, and count them
-OWN_CHECKS := eq-clone eq-final check-scan check-xprop check-slvt check-stages check-slice check-latency check-spares
+OWN_CHECKS := eq-clone eq-final check-scan check-xprop check-slvt check-stages check-slice check-latency check-spares \
+  $(if $(COMPACT),check-floorplan supply-sources-check)
 OWN_SELFTESTS := eq-clone-selftest eq-final-selftest $(addsuffix -selftest,$(filter check-%,$(OWN_CHECKS))) metal-selftest \
-  eco-map-selftest
+  eco-map-selftest $(if $(COMPACT),supply-sources-selftest design-reuse-selftest map-summary-selftest)
 
 check-own check-own-selftest:
 	@passed=0; \

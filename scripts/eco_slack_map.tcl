@@ -20,6 +20,7 @@ if {[info commands ord::get_db] eq ""} {
   lassign $argv ::env(ECO_MAP_CORNER) ::env(ECO_MAP_DATABASE) ::env(ECO_MAP_SPEF) ::env(ECO_MAP_SDC) ::env(ECO_MAP_TABLE)
   set ::env(FLOW_DIR) $::env(LAYOUT_FLOW)
   set ::env(DESIGN) $::env(LAYOUT_DESIGN)
+  set ::env(SETTINGS_DIR) $::env(LAYOUT_SETTINGS)
 
   # Unpack the kit's Liberty beside the table, since the layout's folder may be read-only
   set ::env(BUILD) [file dirname [file normalize $::env(ECO_MAP_TABLE)]]
@@ -31,7 +32,7 @@ if {[info commands ord::get_db] eq ""} {
 }
 
 source $::env(FLOW_DIR)/lib/kit.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
+source $::env(SETTINGS_DIR)/setup.tcl
 source $::env(FLOW_DIR)/lib/corners.tcl
 source $::env(FLOW_DIR)/lib/stage_names.tcl
 

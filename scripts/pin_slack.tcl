@@ -22,6 +22,7 @@ if {[info commands ord::get_db] eq ""} {
   set ::env(PIN_SLACK_PINS) [lrange $argv 5 end]
   set ::env(FLOW_DIR) $::env(LAYOUT_FLOW)
   set ::env(DESIGN) $::env(LAYOUT_DESIGN)
+  set ::env(SETTINGS_DIR) $::env(LAYOUT_SETTINGS)
 
   # Unpack the kit's Liberty beside the report
   set ::env(BUILD) [file dirname [file normalize $::env(PIN_SLACK_REPORT)]]
@@ -33,7 +34,7 @@ if {[info commands ord::get_db] eq ""} {
 }
 
 source $::env(FLOW_DIR)/lib/kit.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
+source $::env(SETTINGS_DIR)/setup.tcl
 source $::env(FLOW_DIR)/lib/corners.tcl
 
 set corner $::env(PIN_SLACK_CORNER)

@@ -1,7 +1,8 @@
 # fdeq_lane_1250 sign-off configuration: the lane at the 1.25 GHz grade
 
 # The cloned registers come from the layout's clone stage
-include = ["signoff/fdeq_lane_1250.limits.toml", "signoff/fdeq_lane_1250.retimed.toml", "signoff/fdeq_lane.common.toml"]
+include = ["signoff/fdeq_lane_1250.limits.toml", "signoff/fdeq_lane_1250.retimed.toml", "signoff/fdeq_lane.common.toml",
+  "signoff/fdeq_lane.supply.toml"]
 design = "designs/fdeq_lane_1250.json"
 
 [files]

@@ -1,7 +1,8 @@
 # fdeq_lane_1250_fix1 sign-off configuration: functional change 1 in metal on the 1.25 GHz grade
 
 # The fixed RTL and bench, and the fixed RTL's netlist as the reference of equivalence
-include = ["signoff/fdeq_lane_1250.limits.toml", "signoff/fdeq_lane_1250.retimed.toml", "signoff/fdeq_lane.common.toml"]
+include = ["signoff/fdeq_lane_1250.limits.toml", "signoff/fdeq_lane_1250.retimed.toml", "signoff/fdeq_lane.common.toml",
+  "signoff/fdeq_lane.supply.toml"]
 design = "designs/fdeq_lane_1250_fix1.json"
 
 [files]

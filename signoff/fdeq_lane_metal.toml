@@ -1,7 +1,8 @@
 # fdeq_lane_metal sign-off configuration: a metal-only change on the 1.125 GHz grade
 
 # The cloned registers come from the layout's clone stage
-include = ["signoff/fdeq_lane.limits.toml", "signoff/fdeq_lane.retimed.toml", "signoff/fdeq_lane.common.toml"]
+include = ["signoff/fdeq_lane.limits.toml", "signoff/fdeq_lane.retimed.toml", "signoff/fdeq_lane.common.toml",
+  "signoff/fdeq_lane.supply.toml"]
 design = "design.json"
 
 [files]

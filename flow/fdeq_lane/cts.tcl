@@ -3,7 +3,7 @@
 # Tree cells and bounds
 #
 # Clock wires are estimated on M5 (read_kit_wires sets that), where a 300 um
-# trunk stays fast. BUFx12 drives the trunk across the 6:1 outline, and the
+# trunk stays fast. BUFx12 drives the trunk along the lane's long axis, and the
 # leaves take BUFx4 to BUFx12 by load. The skew bound keeps the registers at
 # the ports well within 30 ps of the mean arrival, which sign-off allows.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -2,12 +2,18 @@
 
 set flow_dir $::env(FLOW_DIR)
 set design $::env(DESIGN)
+
+# The level's settings folder: the design's own settings and stage steps
+if {![info exists ::env(SETTINGS_DIR)]} {
+  error "stage: SETTINGS_DIR is not set; give the level's settings folder"
+}
+set settings_dir $::env(SETTINGS_DIR)
 set build_dir $::env(BUILD)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
 source $flow_dir/lib/kit.tcl
-source $flow_dir/$design/setup.tcl
+source $settings_dir/setup.tcl
 source $flow_dir/lib/units.tcl
 source $flow_dir/lib/vt_swap.tcl
 source $flow_dir/lib/spares.tcl

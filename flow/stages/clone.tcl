@@ -200,7 +200,7 @@ proc clone_copy {inst name centre} {
 }
 
 load_stage 2_place
-source $flow_dir/$design/clone.tcl
+source $settings_dir/clone.tcl
 
 # Report timing at the slow corner
 estimate_parasitics -placement

@@ -8,6 +8,6 @@ source $flow_dir/lib/scan_stitch.tcl
 
 # Read the last placement, which may be a later step than placement itself
 load_stage_corners $::env(PRE_CTS_STAGE) $timing_corners
-source $flow_dir/$design/cts.tcl
+source $settings_dir/cts.tcl
 save_stage 3_cts
 exit

@@ -6,7 +6,7 @@ source $flow_dir/lib/corners.tcl
 # Read the routed database with propagated clocks and both corners
 set ::clock_tree_built 1
 load_stage_corners 4_route $timing_corners
-source $flow_dir/$design/eco.tcl
+source $settings_dir/eco.tcl
 
 # Write the repaired database, or pass the routed one through as it is
 if {$eco_changed} {

@@ -23,5 +23,5 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_masters $build_dir/6_final.v
 puts "final: wrote 6_final.v without [llength $physical_masters] physical cells"
 
-source $flow_dir/$design/final.tcl
+source $settings_dir/final.tcl
 exit

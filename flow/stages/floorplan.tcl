@@ -11,7 +11,7 @@ link_design $design
 read_kit_wires
 
 # Lay out the outline, macros, pins and taps
-source $flow_dir/$design/floorplan.tcl
+source $settings_dir/floorplan.tcl
 
 # Swap the flops for scan flops
 swap_scan_flops $scan_flop_pattern $scan_enable_port
@@ -28,7 +28,7 @@ puts [format "floorplan: cells, taps and macros %.1f um2 of %.1f um2, utilizatio
   $used_area $core_area [expr {100 * $used_area / $core_area}] [expr {100 * $target_utilization}]]
 
 # Build the power grid
-source $flow_dir/$design/pdn.tcl
+source $settings_dir/pdn.tcl
 
 save_stage 1_floorplan
 exit

@@ -5,7 +5,7 @@ source $flow_dir/lib/scan_stitch.tcl
 source $flow_dir/lib/units.tcl
 
 load_stage 1_floorplan
-source $flow_dir/$design/global_place.tcl
+source $settings_dir/global_place.tcl
 save_stage 2_1_global
 
 # Write the netlist for the equivalence check, without the taps

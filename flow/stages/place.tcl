@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/lib/stage.tcl
 
 load_stage 2_1_global
-source $flow_dir/$design/place.tcl
+source $settings_dir/place.tcl
 
 # Report timing at the slow corner
 estimate_parasitics -placement
@@ -17,5 +17,5 @@ puts "place: the ten worst paths of each clock in full are in $report_dir/2_plac
 save_stage 2_place
 
 # Estimate congestion and static drop on the saved placement
-source $flow_dir/$design/place_estimates.tcl
+source $settings_dir/place_estimates.tcl
 exit
