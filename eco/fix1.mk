@@ -163,9 +163,14 @@ fix1-fifth-register: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	echo "fix1: the final scope proof failed on a change of five registers, as it must"
 
 # Hand off release 1.4: the changed layout's views, with the base they sit on;
-# handoff-base gives the views of the release 1.3 base
+# handoff-base gives the views of the release 1.3 base. The derivative, which
+# carries the change from its RTL on, hands off its own layout's views.
 .PHONY: handoff handoff-base
 
+ifneq ($(COMPACT),)
+handoff: final
+	$(MAKE) --no-print-directory handoff-views
+else
 handoff: fix1
 	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(FIX_BUILD) HANDOFF_STAMP=$(FIX_BUILD)/stamps/6_final.stamp
 	@{ echo "$(FIX_NAME): functional change 1 ($(FIX_CHANGE_LIST)) in metal and vias on the base layers of release 1.3"; \
@@ -175,6 +180,7 @@ handoff: fix1
 	  echo "changed GDS $(FIX_BUILD)/6_final.gds sha256 $$(sha256sum < $(FIX_BUILD)/6_final.gds | cut -d ' ' -f 1)"; \
 	} > $(FIX_BUILD)/handoff/base.txt
 	cat $(FIX_BUILD)/handoff/base.txt
+endif
 
 handoff-base: final
 	$(MAKE) --no-print-directory handoff-views
