@@ -559,6 +559,39 @@ foreach layer $target_supply_layers {
 verdict layers [expr {[llength $layer_faults] == 0}] \
   "signals $signal_layer_bottom to $signal_layer_top, supply grid on [join [lsort $grid_layers] { }][join [lmap fault [lrange $layer_faults 0 4] {string cat ", " $fault}] {}]"
 
+# Hold the level's global placement density above the uniform density that its
+# movable cells need on the rows left free, or the placer refuses to start
+set row_area 0.0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set row_area [expr {$row_area + double([$row_box dx]) * [$row_box dy] / $dbu / $dbu}]
+}
+set fixed_area 0.0
+set movable_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$inst isFixed]} {
+    set fixed_area [expr {$fixed_area + $area}]
+  } else {
+    set movable_area [expr {$movable_area + $area}]
+  }
+}
+set strip_area 0.0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set strip_area [expr {$strip_area + double([[$blockage getBBox] dx]) * [[$blockage getBBox] dy] / $dbu / $dbu}]
+  }
+}
+set free_area [expr {$row_area - $fixed_area - $strip_area}]
+set uniform_density [expr {$movable_area / $free_area}]
+verdict density [expr {$place_density > $uniform_density && $place_density <= 1.0}] \
+  [format "global placement density %.2f, above the uniform %.3f of %.1f um2 of movable cells on %.1f um2 of free rows" \
+    $place_density $uniform_density $movable_area $free_area]
+
 # Report the verdict
 set failed {}
 foreach result $results {
