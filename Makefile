@@ -187,6 +187,22 @@ supply-sources-check: supply-sources-built
 supply-sources-selftest:
 	python3 scripts/supply_sources.py --self-test --work $(CHECKS_DIR)/selftest/supply_sources
 
+# Search the level's path for the base's outline figures: its settings, the
+# stage library and stages, its sign-off configurations and the checks that
+# read the outline; the self-test finds them in the base's settings
+OUTLINE_PATH_FILES = $(sort $(realpath $(wildcard $(LAYOUT_SETTINGS)/*.tcl))) $(wildcard $(LAYOUT_FLOW)/lib/*.tcl) \
+  $(wildcard $(LAYOUT_FLOW)/stages/*) $(LAYOUT_FLOW)/maps.tcl $(LAYOUT_FLOW)/picture.tcl $(LAYOUT_FLOW)/unit_picture.py \
+  $(wildcard signoff/$(NAME).toml signoff/$(NAME)_metal.toml signoff/$(NAME).limits.toml signoff/$(NAME).retimed.toml) \
+  signoff/fdeq_lane.common.toml $(SUPPLY_SOURCES) $(DESIGN_JSON) scripts/check_floorplan.tcl scripts/check_spares.tcl \
+  scripts/view_summary.py scripts/supply_sources.py scripts/strap_currents.py scripts/map_summary.py
+
+.PHONY: outline-figures outline-figures-selftest
+outline-figures:
+	python3 scripts/outline_figures.py $(patsubst $(CURDIR)/%,%,$(OUTLINE_PATH_FILES))
+
+outline-figures-selftest:
+	python3 scripts/outline_figures.py --self-test flow/fdeq_lane/setup.tcl
+
 # Show that the maps' summary fails on a missing and on an unparsed table
 .PHONY: map-summary-selftest
 map-summary-selftest:
