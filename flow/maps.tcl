@@ -21,10 +21,10 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_
 set prefix $::env(MAP_PREFIX)
 file mkdir [file dirname $prefix]
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {double([$die dx]) / [[ord::get_db_tech] getDbUnitsPerMicron] / 1600}]
+set resolution [expr {double([$die dx]) / [[ord::get_db_tech] getDbUnitsPerMicron] / 1000}]
 set hidden {}
-foreach control {Nets/Power Nets/Ground Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7
-  Layers/M8 Layers/M9} {
+foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Layers/M1 Layers/M2 Layers/M3
+  Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9} {
   lappend hidden -display_option [list $control false]
 }
 

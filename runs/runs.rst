@@ -330,3 +330,27 @@ placed cell area, macros included, in um2.
      - 0
      - 0
      - 8,475
+   * - r20 derivative fdeq_lane_compact, attempt 1, the base's grid
+     - final; slack, power and drop signed off
+     - +21.4 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 8,258
+   * - r20 derivative, attempt 2, straps over the macros and SLVT aim
+     - final
+     - +29.7
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 8,248
+   * - r20 derivative, attempt 3, register groups on the pin side
+     - sign-off, all checks but the record passed
+     - +35.7 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 8,290
