@@ -215,9 +215,10 @@ METAL_SIGNOFF_CONFIG := signoff/$(NAME)_metal.toml
 signoff-metal: metal
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-# ECO slack map of both grades: each stage's and control group's worst slack on
-# the final layout with the last sign-off run's parasitics, one corner a session,
-# against the cost that each grade's rehearsal measured
+# ECO slack map of both grades and the derivative: each stage's and control
+# group's worst slack on the final layout with the last sign-off run's
+# parasitics, one corner a session, against the cost that each level's
+# rehearsal measured
 ECO_MAP := doc/eco_slack_map.rst
 ECO_MAP_RUN ?= unnamed
 ECO_MAP_SPEF_DIR = build/signoff/$(NAME)/parasitics
@@ -231,8 +232,9 @@ eco-map-tables: $(BUILD)/6_final.odb
 eco-map:
 	$(MAKE) --no-print-directory eco-map-tables GRADE=1125
 	$(MAKE) --no-print-directory eco-map-tables GRADE=1250
+	$(MAKE) --no-print-directory eco-map-tables GRADE=compact
 	python3 scripts/eco_slack_map.py --run $(ECO_MAP_RUN) --out $(ECO_MAP) --summary build/eco_slack_map.txt \
-	    $(foreach name,fdeq_lane fdeq_lane_1250,--grade $(name)=build/$(name)/reports/eco_map_slow.tsv,build/$(name)/reports/eco_map_fast.tsv \
+	    $(foreach name,fdeq_lane fdeq_lane_1250 fdeq_lane_compact,--grade $(name)=build/$(name)/reports/eco_map_slow.tsv,build/$(name)/reports/eco_map_fast.tsv \
 	    --rehearsal $(name)=build/$(name)_metal/reports/metal_change.txt)
 
 eco-map-selftest:
