@@ -17,7 +17,11 @@ and equivalence. Runs r15 to r18 record their cover. DR-23 to DR-26 come
 from a check of the plan of functional change 1 of release 1.4 against the
 requirements, the 1.3 RTL, testbench, change stage and ECO slack map, and
 sign-off's rules for benches, equivalence and frozen checks. Run r19 records
-their cover.
+their cover. DR-27 to DR-29 come from a check of a first plan of the
+derivative of release 1.5 at N = 128, which was then set aside. DR-30 to
+DR-36 come from a check of the plan of the compact derivative,
+``fdeq_lane_compact``, against the requirements, the plan, the built base,
+its flow settings and its own checks. Runs r20 and r21 record their cover.
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +376,123 @@ their cover.
      - The spare count of each changed layout with the taken spares marked
        used (``fix1-spares``: 86 free ``NOR2x2``, no other kind used), and
        the change lists' comments.
+   * - DR-27
+     - At N = 128, counted from the RTL's parameters, a block's first new
+       sample reaches the output after about 262 cycles, against the 184 that
+       the timing-recovery loop budgets. The wait for x[64], the reorder
+       delay and the commutator delays of the two transforms alone take about
+       181 cycles, so no pipelining reaches the budget.
+     - serious
+     - No derivative at N = 128. The derivative keeps N = 64 and its latency
+       of 144 cycles.
+     - The plan's derivative section (Derivative fdeq_lane_compact,
+       Transform size), which says why N = 128 was set aside.
+   * - DR-28
+     - At N = 128 the cells of run r01, their scan flip-flops and the macros
+       (10,966 um²) need a core of 21,088 um² at 52%, a die of 435.8 x
+       51.03 um (8.5:1) at the base's height. That is about 12,700 um² per
+       sample per cycle against 10,400 at N = 64, and the column widens by
+       130 um.
+     - serious
+     - As DR-27. The derivative keeps every figure that the module sees and
+       shortens the lane instead.
+     - As DR-27.
+   * - DR-29
+     - The bench patch for N = 128 was too narrow. The released bench's
+       latency limit of 184, its matrix copy cycle of 140, its expected-beat
+       depth of 16,384 lines (the reset-pulse case needs 16,744) and its
+       configuration depth of 1,024 words (the AXI ordering case needs
+       1,088) all fail at N = 128.
+     - minor
+     - None needed, since N = 128 was set aside.
+     - None needed. The derivative uses the bench of release 1.4 unchanged.
+   * - DR-30
+     - About 6,290 um² of cells reach global placement, and the derivative's
+       rows hold about 10,355 um² once the macros, halos and taps are out, a
+       uniform density of 0.61, or 0.65 with the hold-buffer strips blocked.
+       With the base's density of 0.60 the derivative's first CI placement
+       fails.
+     - serious
+     - The derivative has its own global placement density of 0.75, above
+       its final fill.
+     - ``place_density 0.75`` in ``flow/fdeq_lane_compact/setup.tcl``, the
+       derivative's placement in CI (``place-ci@compact``) and its floorplan
+       check (``check-floorplan@compact``), whose density item holds the
+       level's setting above the uniform density of its placement (0.75
+       against 0.672) and was seen to fail at 0.60 (run r20). On this
+       machine the placer does not stop at 0.60: it warns and raises its
+       target to the uniform 0.67.
+   * - DR-31
+     - Base outline figures are fixed in several checks and settings. The
+       spare check expects 30 by 3 and 15 by 2 groups (750 cells) where the
+       derivative has 26 by 3 and 13 by 2 (650). The base's feed points miss
+       each of the derivative's 32 straps a net by 2.56 um, and five lie
+       beyond its die. The view summary holds a width of 306.18 um, so
+       ``make handoff`` of the derivative fails, and the floorplan check
+       holds 6:1 and 52%.
+     - serious
+     - Every figure that follows from the outline is a setting of the level
+       or is derived from its own layout, and the checks read them from the
+       level.
+     - The level table of the ``Makefile`` (outline, utilization, spare
+       grids, supply file); the spare check, seen to fail on the base's 750
+       spare cells; the feed points generated from the derivative's straps
+       (``make supply-sources``) and held by sign-off's rebuilt check; the
+       hand-off view summary and its self-test at 263.304 um; the floorplan
+       check, seen to fail on the base's outline (run r20).
+   * - DR-32
+     - A channel between macro columns has rows about 16 um long, and a
+       segment under 14 um loses its taps and its cells. A cut of 17% in
+       proportion leaves the channels at about 13.3 um, blocks about
+       1,300 um² more and raises the fill to about 82%. With the channels
+       kept, the east band is the dense spot.
+     - serious
+     - The channels and the 48 um weighting strip keep their width, and the
+       43 um come out of the west and east bands, split so that both hold
+       their own units at the same fill.
+     - The band split in ``flow/fdeq_lane_compact/floorplan.tcl`` (58.51 and
+       75.03 um, each 78.8% full of its own units), and the density and
+       congestion maps of run r20 (``make maps``).
+   * - DR-33
+     - The plan scaled the base's IR drop of 1.76% by an area ratio that it
+       misstated, and counted 33 M9 straps a net where the pitch gives 32.
+       The worst drop sits at the reorder banks, whose current and local grid
+       do not change, so a scaling by area is the wrong model.
+     - minor
+     - The derivative's drop is read with the base's grid first, and its
+       grid is set from that reading.
+     - The IR figures of run r20 with the base's grid (attempt 1, sign-off:
+       VDD 1.80% at reorder bank 1, VSS 1.56% at reorder bank 3) and with the
+       grid of the release (attempt 3 and run r21, sign-off: 1.28% on each
+       rail at reorder bank 3).
+   * - DR-34
+     - A shared outline rule, with the height fixed and the length from
+       utilization, would give the base a die of 303.10 um at 52%, which
+       misses its die area and its rebuild byte for byte.
+     - minor
+     - The derivative's length is an explicit setting of its level
+       (4,876 sites), and both grades keep their 6:1 rule.
+     - The checksums of both grades' layouts against run r19, in run r21.
+   * - DR-35
+     - The register groups whose spare flop takes ``clk_cfg`` stand at fixed
+       grid positions. In the shorter core one falls in the west channel,
+       23 um east of the west band, and another on a coefficient macro.
+     - minor
+     - Those groups are chosen after global placement, from the cells of the
+       register grid that hold at least 8 ``cfg_axi`` registers.
+     - The ``clk_cfg`` register groups chosen from the placed ``cfg_axi``
+       registers (global placement log, run r20), and the spare check, which
+       counts the spare flops by clock and holds each ``clk_cfg`` spare flop
+       within 25 um of a ``clk_cfg`` register.
+   * - DR-36
+     - The derivative's RTL and bench are those of functional change 1, so a
+       design and bench step of its own repeats one that CI already runs,
+       and six more steps take CI from 14 to 19 minutes to about 19 to 25.
+     - minor
+     - CI reuses the design and bench result of functional change 1 for the
+       derivative and adds only its placement, equivalence, early sign-off,
+       floorplan and spare checks.
+     - ``ci-signoff-fix1``, held to the derivative's design description by
+       ``design-reuse-check``, and the derivative's ``place-ci``, ``eq``,
+       ``early``, ``check-floorplan`` and ``check-spares-placed`` steps in
+       CI; the CI time of the release commit in run r21.

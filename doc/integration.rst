@@ -507,3 +507,84 @@ between the two clock ports is the same. The views of
 each grade are written from its own layout: do not mix the LEF of one grade
 with the Liberty of the other, although the LEFs differ only in their
 obstructions.
+
+
+The derivative fdeq_lane_compact
+================================
+
+``fdeq_lane_compact`` (release 1.5) is the lane of release 1.4 in a die of
+263.304 x 51.03 um, 42.9 um shorter than the grades' 306.18 um. A column
+built from derivative lanes is therefore about 43 um narrower, and each lane
+takes 14% less area. The plan (Derivative fdeq_lane_compact) gives its
+floorplan and why it has this length.
+
+A derivative lane drops into the same stack as ``fdeq_lane``. Its height,
+its pins (edge, layer, order and height, as in Pins above), its port budgets,
+its clocks and modes and its latency of 144 cycles are those of
+``fdeq_lane``, and so is the function of release 1.4 with the bring-up order
+of Functional change 1. In the trial layout of run r20 (attempt 3) each of
+the 219 signal pins has the layer, height and shape that it has in
+``fdeq_lane``. Only the east edge, with the output pins, lies 42.9 um closer
+to the west edge.
+
+The supply straps sit at other positions. The derivative has 32 M9 straps for
+each net, in place of 38, at the same pitch of 8.0 um. Its ``VDD`` straps are
+centred at x = 9.652 um to 257.652 um and its ``VSS`` straps at x = 5.652 um
+to 253.652 um, against 7.090 um and 3.090 um for the first straps of the
+grades. Each ``VDD`` strap of the derivative lies 2.56 um from a grade's
+``VDD`` strap, and each of its ``VSS`` straps overlaps the place of a grade's
+``VDD`` strap by 0.56 um. The module's grid must therefore feed the
+derivative's own straps, which the LEF and the interface document (The
+derivative fdeq_lane_compact) give, and a grid drawn for the grades' straps
+must not be reused over derivative lanes. The straps still run north to
+south across the core and line up from lane to lane, in R0 or MX, in a column
+of derivative lanes.
+
+The derivative's grid has the M6 and M7 straps of the 1.25 GHz grade over its
+register files. Its static drop, fed at the middle of its straps, is 1.28%
+on each rail at sign-off (run r21), so 0.72% of the 2% budget is left to the
+module's grid above the lane's straps. ``make report-straps GRADE=compact`` gives the current at each
+feed point after its sign-off.
+
+The derivative carries 650 spare cells, 78 logic and 26 register groups. Three
+of its spare flops are on ``clk_cfg`` and 49 on ``clk_core``, so chain 0
+holds 90 ``clk_cfg`` flops (run r20). The chain order file of its build
+(``build/fdeq_lane_compact/reports/scan_chains_cts.txt``) gives the order
+that your test patterns need.
+
+Build and hand-off
+------------------
+
+``make signoff GRADE=compact`` builds the derivative from a clean checkout
+into ``build/fdeq_lane_compact`` and signs it off with its own checks and its
+rehearsal. ``make handoff GRADE=compact`` then writes its views into
+``build/fdeq_lane_compact/handoff/``. The derivative carries functional
+change 1 from its RTL, so these views come from its own final layout, not
+from a change in metal, and no base is named beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - File
+   * - GDS
+     - ``fdeq_lane.gds``
+   * - LEF
+     - ``fdeq_lane.lef``, with the 263.304 x 51.03 um outline and the
+       derivative's M9 supply pins
+   * - Liberty
+     - ``fdeq_lane_ss.lib`` and ``fdeq_lane_ff.lib``, at SS and at FF, each
+       written in a session with its corner alone
+   * - Netlist
+     - ``fdeq_lane.v``
+   * - SPEF
+     - ``fdeq_lane.spef``
+   * - SDC
+     - ``fdeq_lane.func.sdc`` and ``fdeq_lane.shift.sdc``
+
+The view summary (``build/fdeq_lane_compact/reports/views.txt``) reads the
+263.304 um outline from the LEF and the port values against the budgets
+above. The views name the cell ``fdeq_lane``, as those of the grades do. Do
+not mix the views of the derivative with those of a grade, and rename the
+cell of one kind in all its views if your top holds both kinds of lane.

@@ -11,7 +11,9 @@ Both speed grades, ``fdeq_lane`` at 1.125 GHz and ``fdeq_lane_1250`` at
 1.25 GHz, have the ports, the register map and the schedule of this document,
 counted in cycles of their own ``clk_core``. The output latency is 144 cycles
 in both, and the schedule seen at the ports is the same: page sampling at
-T + 69 and the matrix copy at T + 140.
+T + 69 and the matrix copy at T + 140. The derivative ``fdeq_lane_compact``
+of release 1.5 behaves as ``fdeq_lane`` of release 1.4 at every port, in a
+shorter outline (The derivative fdeq_lane_compact, below).
 
 
 Ports
@@ -725,3 +727,50 @@ reads 0 on a 1.4 lane and 0x0000_0400 on a 1.3 lane.
 Firmware written for release 1.3 works on a 1.4 lane if it writes MATRIX0 and
 MATRIX1 before its first commit. Firmware that relied on the identity at reset
 gets zero outputs until it commits, and zero in a row that it has not written.
+
+
+The derivative fdeq_lane_compact
+================================
+
+``fdeq_lane_compact`` (release 1.5) is the lane of release 1.4 in a shorter
+outline. The module sees it differently only in its outline and in the
+positions of its supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``fdeq_lane``
+     - ``fdeq_lane_compact``
+   * - Die
+     - 306.18 x 51.03 um
+     - 263.304 x 51.03 um
+   * - Die area
+     - 15,624.4 um²
+     - 13,436.4 um²
+   * - M9 supply straps
+     - 38 for each net
+     - 32 for each net
+   * - Centres of the ``VDD`` straps
+     - x = 7.090 + 8k um, k = 0 to 37
+     - x = 9.652 + 8k um, k = 0 to 31
+   * - Centres of the ``VSS`` straps
+     - x = 3.090 + 8k um, k = 0 to 37
+     - x = 5.652 + 8k um, k = 0 to 31
+
+The supply pins of the derivative are its M9 straps, 2.0 um wide, which run
+north to south across the core, from y = 1.071 um to 49.959 um for ``VDD``
+and from y = 0.830 um to 49.959 um for ``VSS``. Each net has a strap every
+8.0 um, and the two nets alternate every 4.0 um, from a ``VSS`` strap at
+x = 5.652 um to a ``VDD`` strap at x = 257.652 um. The positions are those of
+``signoff/fdeq_lane_compact.supply.toml``, which sign-off uses to feed each
+strap at its middle.
+
+Everything else at the boundary is that of ``fdeq_lane``: the ports, the pins
+with their edges, order, layers and heights, the port budgets, the register
+map, the clocks and the modes. The latency is 144 ``clk_core`` cycles, within
+the limit of 184, and the throughput is 1.5 samples per cycle. The function is
+that of release 1.4, so the matrix is zero after a reset of both domains
+(Changes in release 1.4), and every rule of this document holds for the
+derivative. ID reads 0x4644_5131, as in both grades.

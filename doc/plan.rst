@@ -1160,3 +1160,392 @@ zero in ``out_q``. It commits row 1 before the case's first staging, and goes
 on as in 1.3. ``make fix1-bench-demos`` shows that the release 1.3 testbench
 fails on the fixed RTL and the fixed testbench on the 1.3 RTL, each in every
 run at the MATRIX0 read after the reset.
+
+
+Derivative fdeq_lane_compact (release 1.5)
+==========================================
+
+The module DSP stacks 96 lanes at a fixed pitch, so the length of a lane from
+west to east sets the width of its column. Release 1.5 adds a derivative,
+``fdeq_lane_compact``, that does the job of release 1.4 in a shorter outline.
+Its die is 263.304 um long in place of 306.18 um, so a column of derivative
+lanes is 42.9 um narrower and each lane takes 14% less area. Everything else
+that the module sees is kept: the function of release 1.4 (the matrix resets
+to zero), ``clk_core`` at 1.125 GHz, the ports, the pins, the port budgets,
+the clocks and modes, the register map, the latency and the throughput. Both
+grades stay as released in 1.4. In this section the base is the 1.125 GHz
+grade, ``fdeq_lane``, and the rest of this plan holds for the derivative
+wherever this section does not say otherwise.
+
+The level is ``fdeq_lane_compact``, and its top module is ``fdeq_lane`` as in
+both grades. Its RTL is that of ``rtl/`` with the fixed configuration unit of
+release 1.4 (``eco/fix1/rtl/cfg_core.v``), and its testbench is the fixed
+testbench, both named in ``designs/fdeq_lane_compact.json``. The derivative
+therefore carries functional change 1 from synthesis on and has no change of
+its own. Its layout settings are in ``flow/fdeq_lane_compact/``, where
+``setup.tcl``, ``floorplan.tcl`` and ``global_place.tcl`` are its own and the
+other stages are the base's. ``make signoff GRADE=compact`` builds it into
+``build/fdeq_lane_compact`` and signs it off with
+``signoff/fdeq_lane_compact.toml``, which includes the locked limits in
+``signoff/fdeq_lane_compact.limits.toml``.
+
+Run r20 holds the trial layouts of the derivative, attempts 1 to 3, of
+which attempt 3 has the committed settings. Run r21 is the release run.
+
+Transform size
+--------------
+
+The transform size stays 64. N = 128 was considered for the derivative and set
+aside, for two reasons (DR-27, DR-28).
+
+* Latency. Each transform takes 76 cycles at N = 128 (run r01). Counted from
+  the RTL's parameters, a block's first new sample then reaches the output
+  after about 262 cycles, against the limit of 184 that the timing-recovery
+  loop budgets. The wait for x[64], the reorder delay and the commutator
+  delays of the two transforms alone take about 181 cycles, so no pipelining
+  brings it within the limit.
+* Area. The trial synthesis at N = 128 holds 9,925 um² of cells and macros
+  (run r01), and about 1,041 um² more once its registers are scan
+  flip-flops. At 52% that needs a core of about 21,100 um², 431.5 um long at
+  the base's height, so the die would be about 436 x 51.03 um (8.5:1). It
+  would cost about 12,700 um² of die per sample per cycle, against 10,400 um²
+  for the base and 9,000 um² for the derivative, and it would widen the
+  column by 130 um.
+
+Outline
+-------
+
+The die keeps the base's height of 51.03 um (189 rows), because the stack
+pitch is fixed, and the base's core margins, so the core stays 48.87 um high.
+The length is what 60% starting utilization gives at that height, from the
+figures of the base's first synthesis (Floorplan, Outline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Figure
+     - Value
+   * - Cells, scan flip-flop swap and macros of the base's first synthesis
+     - 7,592.7 um²
+   * - Core area, their sum / 0.60
+     - 12,654.5 um²
+   * - Core length at 48.87 um
+     - 258.94 um
+   * - Die length with margins of 2.16 um, rounded up to whole sites of
+       0.054 um
+     - 4,876 sites, 263.304 um
+   * - Die
+     - 263.304 x 51.03 um (13,436.4 um², about 5.2:1)
+   * - Core
+     - 258.984 x 48.87 um (12,656.5 um², 181 rows)
+   * - Utilization at the floorplan with the derivative's own netlist, taps
+       included (run r20)
+     - 61.1%
+
+The length is an explicit setting of the level, 4,876 sites in its
+``setup.tcl``, and not a rule. Both grades keep the 6:1 rule that gave their
+die. A shared rule, with the height fixed and the length from utilization,
+would give the base a die of 303.10 um at 52%, which breaks its die area and
+its rebuild byte for byte (DR-34). The floorplan stage prints, beside the set
+length, the length that the netlist it reads asks for, and warns when the two
+are more than 100 sites apart. The derivative's own netlist (5,708.9 um² of
+cells and 608.4 um² for the scan flip-flops) asks for 4,920 sites (run r20).
+The outline was fixed at the start, since it is the purpose of the level, and
+the specification's limits hold the die area to 13,436.4 um².
+
+Bands and macro columns
+-----------------------
+
+The three bands of the base carry over with their units and in data-flow
+order. The west band holds the input and AXI pins, the framer, the forward
+transform and both configuration units. The middle band holds the weighting
+slice and the stores, with the four macro columns around it. The east band
+holds the inverse transform, the output select, the matrix and the output
+pins.
+
+The macro columns keep their order, their macros, their orientation, the halo
+of 2 um and the hold-buffer strip of 4 um. The channels of 20 um between the
+outer and the inner columns, and the weighting strip of 48 um between the
+inner columns, also keep their width. The rows of a channel are only about
+16 um long after the halos (15.98 um at the shortest, in the base and in run
+r20), and a row segment under 14 um loses its taps and with them its cells.
+A cut in proportion to the length would leave the channels at about 13.3 um
+and block about 1,300 um² more (DR-32). The macro
+block is therefore 125.44 um wide in both, outer halos included, and the
+42.9 um come out of the west and east bands.
+
+In the base the macro block stands on the core's centre line, and each band
+is 88.2 um long. In the derivative the floorplan measures the units of each
+band in the netlist that it reads, with the scan flip-flops counted, and
+splits the length left beside the macro block so that both bands hold their
+own units at the same fill. The units of the middle band hold 1,176.1 um²
+(run r20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - Band
+     - Length, base
+     - Length, derivative
+     - Own units
+     - Fill
+   * - west
+     - 88.2 um
+     - 58.51 um
+     - 2,252.5 um²
+     - 78.8%
+   * - east
+     - 88.2 um
+     - 75.03 um
+     - 2,888.6 um²
+     - 78.8%
+
+The west band gives up 29.70 um and the east band 13.18 um, so the macro
+block moves 29.70 um west. Its centre line, the middle of the weighting strip,
+stands at x = 123.390 um, against 131.652 um at the core's centre (run r20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - Column
+     - Macros, north and south
+     - Pin edge, base
+     - Pin edge, derivative
+   * - west outer
+     - ``u_coef_p0_lo``, ``u_bank0``
+     - x = 100.710 um
+     - x = 71.010 um
+   * - west inner
+     - ``u_bank2``, ``u_coef_p1_lo``
+     - x = 129.114 um
+     - x = 99.414 um
+   * - east inner
+     - ``u_coef_p0_hi``, ``u_bank1``
+     - x = 177.066 um
+     - x = 147.366 um
+   * - east outer
+     - ``u_bank3``, ``u_coef_p1_hi``
+     - x = 205.470 um
+     - x = 175.770 um
+
+The pins are placed as in the base, and since the die has the same height,
+each pin has the same edge, layer, order and height. The floorplan places
+161 pins on the west edge at 0.301 um and 58 on the east edge at 0.845 um
+(run r20).
+
+Placement density
+-----------------
+
+The derivative's cells are denser beside the macros than the base's. In
+global placement the placer reports a least feasible density of 0.644 over
+the free rows (5,149 um² of cells in 7,993 um², run r20), so the base's
+global density of 0.60 cannot serve (DR-30). The derivative sets its own.
+
+* The global placement density is 0.75. It stands above the final fill, so
+  the placer may spread the logic without running out of room.
+* The strips beside the east pins hold the matrix along the east edge and the
+  output select west of it, as in the base. Each strip is as wide as its
+  unit's cell area needs at the global density, 16.2 um for the matrix
+  (593.9 um²) and 17.6 um for the output select (646.8 um², run r20), so the
+  strips hold their units no denser than the rest of the core.
+* The strips' units fill slightly more than 0.75 of them, and the placer
+  raises the target to 0.76 in both on its own (run r20).
+
+The maps of the placed layout (``make maps GRADE=compact``) give the density
+in 10 um bins and the global router's congestion, leaving out the bins over
+a register file. The estimate of global routing after placement leaves 15
+tracks over on 15 gcell edges, and the routing stage's global route ends with
+none, before detailed routing starts. Placement ends at 63.5% utilization, and
+the final stage at 65.5% (run r20, attempt 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 21 21
+
+   * - Band (run r20, attempt 3)
+     - Density, mean
+     - Densest bin
+     - Congestion, worst
+     - Congestion, 99%
+   * - west band
+     - 66.4%
+     - 82.5%
+     - 70.3%
+     - 60.0%
+   * - macro block
+     - 58.0%
+     - 83.6%
+     - 91.9%
+     - 77.8%
+   * - east band
+     - 69.1%
+     - 79.0%
+     - 77.1%
+     - 63.9%
+
+Power grid
+----------
+
+The derivative builds the base's grid, with the base's layers, widths and
+pitches (Floorplan, Power grid), from its own ``setup.tcl``. The M9 straps,
+which are the lane's supply pins, run north to south and are centred on the
+core at a pitch of 8.0 um for each net. The shorter core therefore holds 32
+straps a net in place of 38. The lane draws the same workload power as the
+base, 90.4 mW at TT (run r20, attempt 1, and run r19), so each strap carries
+about 19% more current.
+
+Over every macro and its halo, the derivative adds the M6 and M7 straps of
+the 1.25 GHz grade: M6 straps of 0.16 um at a pitch of 1.08 um and M7 straps
+of 0.288 um at a pitch of 2.0 um, joined to the M5 straps below and to the
+core's M8 above. The drop with the base's grid was read first. At sign-off it
+came to 1.80% on VDD at ``u_bank1`` and 1.56% on VSS at ``u_bank3`` (run r20,
+attempt 1), against 1.76% and 1.53% in the base (run r19). That passes, but
+leaves the top only 0.20% of the shared 2%. The worst drop sits beside the
+reorder banks, whose current and local grid the shorter outline does not
+change, so the grid over the macros is the one to strengthen (DR-33). The
+1.25 GHz grade has these straps over the base's grid, and its VDD drop came to
+1.39% with them against 1.955% without them (runs r12 and r14). With them,
+the derivative's drop at sign-off is 8.95 mV (1.28%) on VDD and 8.97 mV
+(1.28%) on VSS, both beside reorder bank 3 at (178.8, 41) um (runs r20,
+attempt 3, and r21).
+
+Sign-off feeds each rail at the middle of each M9 strap. The feed points are
+generated, not typed. ``make supply-sources GRADE=compact`` runs
+``scripts/supply_sources.py`` on the floorplan's strap report
+(``reports/supply_straps.txt``) and writes
+``signoff/fdeq_lane_compact.supply.toml``, 32 points a net, at y = 25.515 um
+for VDD and 25.395 um for VSS. Sign-off's rebuilt check compares the committed
+file with the copy that the build writes from its own straps, so a change of
+the straps fails sign-off until the file is written again. The base's feed
+points would miss every strap of the derivative by 2.56 um, and five of them
+would lie beyond its die (DR-31).
+
+Spare cells
+-----------
+
+The derivative carries spare cells on the base's grid rule and with the base's
+groups, at the base's spacing. The core is shorter, so the grids have fewer
+columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 26 14 26
+
+   * - Group
+     - Grid
+     - Spacing
+     - Groups
+     - Cells
+   * - logic
+     - 26 columns by 3 rows
+     - 9.96 by 16.29 um
+     - 78
+     - 468
+   * - register
+     - 13 columns by 2 rows
+     - 19.92 by 24.44 um
+     - 26
+     - 182
+
+The 650 spare cells cover 86.1 um² (run r20). The reach limits of 14 um to a
+logic group and 25 um to a register group are the base's, and a group on a
+keep-out moves at most 13 um, in place of 12 um.
+
+In the base, the second flop of the five register groups in the north row's
+five west columns takes ``clk_cfg``. In the shorter core those fixed places
+put one of these groups in the west channel and another on a coefficient
+macro (DR-35). The derivative therefore chooses them after global placement,
+from where the registers of ``cfg_axi``, the only registers on ``clk_cfg``,
+were placed. Every cell of the register grid that holds at least 8 of them,
+the fewest in one of the base's five cells, gets a group whose second flop
+takes ``clk_cfg``. In run r20 three cells qualify, with 14, 10 and 59 of the
+87 registers, and a fourth holds 4. The derivative then has 3 spare flops on
+``clk_cfg`` and 49 on ``clk_core``, and chain 0 holds 90 flops.
+
+A register group whose grid point falls on a macro column's keep-out (halo,
+macro, halo and hold-buffer strip) stands on the column's pin side when that
+lies within 13 um of the grid point. Elsewhere it moves to the nearest free
+place, as in the grades. The cells beside a macro's pins are its hold
+buffers, which are the cells farthest from a register group. Without this
+rule the strip beside the pins of ``u_coef_p0_hi`` in the east inner column
+lay 25.2 um from the nearest register group, over the reach of 25 um (run
+r20, attempt 2). With it, six register groups stand on a pin side, 3.89 to
+12.37 um from their grid points, and 21 groups move in all (run r20,
+attempt 3). On that layout, which the release run r21 rebuilt byte for
+byte, the farthest cell lies 13.18 um from a logic group and 22.22 um from a
+register group.
+
+The metal-only change stage, its rehearsal
+(``eco/fdeq_lane_compact.rehearsal.changes``) and its frozen sign-off
+(``signoff/fdeq_lane_compact_metal.toml``) are those of the grades.
+``make check-spares GRADE=compact`` holds the derivative's spares to its own
+grids, counts the spare flops by clock and holds each ``clk_cfg`` spare flop
+within 25 um of a ``clk_cfg`` register.
+
+Compared with the base
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``fdeq_lane``
+     - ``fdeq_lane_compact``
+   * - Function
+     - release 1.4, made in metal on the 1.3 base layers
+     - the same, synthesized from the fixed RTL
+   * - Ports, pins, port budgets, register map
+     - as in the interface document
+     - the same, with each pin at the same edge, layer, order and height
+   * - Clocks, modes, latency, throughput, weighting slice
+     - 1.125 GHz, 144 cycles, 1.5 samples per cycle, 6 stages
+     - the same
+   * - Macros, signal and supply layers
+     - eight macros, signals on M2 to M7, supply pins on M9
+     - the same
+   * - Limits
+     - IR drop 2% a rail, SLVT at most 28%, setup at least +25 ps at SS and
+       hold at least +5 ps at FF
+     - the same
+   * - Outline
+     - 6:1 around the netlist at 52%, die 306.18 x 51.03 um (15,624.4 um²)
+     - 4,876 sites at the base's height from 60%, die 263.304 x 51.03 um
+       (13,436.4 um²)
+   * - West and east bands
+     - 88.2 um each
+     - 58.51 and 75.03 um, each 78.8% full of its own units
+   * - Macro columns, channels, weighting strip
+     - pin edges from x = 100.710 to 205.470 um, channels 20 um, strip 48 um
+     - pin edges from x = 71.010 to 175.770 um, channels and strip the same
+   * - Global placement density
+     - 0.60, east strips at 0.75
+     - 0.75, east strips at 0.75 (0.76 by the placer)
+   * - M9 straps
+     - 38 a net
+     - 32 a net
+   * - Grid over the macros
+     - M5 straps
+     - M5 straps, with the M6 and M7 straps of the 1.25 GHz grade
+   * - Supply feed points
+     - ``signoff/fdeq_lane.supply.toml``
+     - ``signoff/fdeq_lane_compact.supply.toml``
+   * - Spare cells
+     - 750, logic 30 by 3, register 15 by 2, 5 ``clk_cfg`` flops at fixed
+       places, moves up to 12 um
+     - 650, logic 26 by 3, register 13 by 2, ``clk_cfg`` flops chosen from
+       placement (3 in run r20), pin-side rule, moves up to 13 um
+   * - SLVT
+     - none
+     - the ECO stage moves the cells of paths under 30 ps at SS to SLVT, as
+       in the 1.25 GHz grade
+   * - Build
+     - ``make signoff``
+     - ``make signoff GRADE=compact``
+
+The SLVT aim comes from the denser slice. Without it the flow ended at
++16.3 ps of setup at SS (run r20, attempt 1). With it the flow ends at
++30.1 ps with 16 SLVT cells, 0.04% of the cells (run r20, attempt 3).
