@@ -1091,11 +1091,12 @@ ECO slack map
 
 A fix inside an arithmetic stage must fit that stage's slack, since the
 latency is fixed. The map below gives, for each arithmetic stage and control
-group of both grades, the worst setup slack at SS and hold slack at FF of the
-release's routed layout, and whether a fix with one spare gate fits by metal
-alone, with resizing, or needs new base layers. The cost of a gate comes from
-each grade's rehearsal. ``make eco-map`` generates the map after the sign-off
-runs of both grades.
+group of both grades and of the derivative ``fdeq_lane_compact``, the worst
+setup slack at SS and hold slack at FF of the release's routed layout, and
+whether a fix with one spare gate fits by metal alone, with resizing, or needs
+new base layers. The cost of a gate comes from each level's rehearsal.
+``make eco-map`` generates the map after the sign-off runs of all three
+levels.
 
 .. include:: eco_slack_map.rst
 

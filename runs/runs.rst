@@ -354,3 +354,27 @@ placed cell area, macros included, in um2.
      - 0
      - 0
      - 8,290
+   * - r21 release 1.5, derivative fdeq_lane_compact
+     - sign-off and ``--release`` passed, rehearsal passed
+     - +35.7 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 8,290
+   * - r21 release 1.5, grade 1125, base, rehearsal and functional change 1 rebuilt
+     - three sign-offs, SIGNOFF PASS
+     - +29.8 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     - 8,224
+   * - r21 release 1.5, grade 1250, base, rehearsal and functional change 1 rebuilt
+     - three sign-offs, SIGNOFF PASS
+     - +33.6 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0
+     - 8,475

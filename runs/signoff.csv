@@ -59,6 +59,36 @@ fdeq_lane_1250_metal,setup_slack_ns,0.033564
 fdeq_lane_1250_metal,synth_cells,40123
 fdeq_lane_1250_metal,timed_endpoints,35192
 fdeq_lane_1250_metal,wire_length_um,237596
+fdeq_lane_compact,bench_latency_cycles,144
+fdeq_lane_compact,bench_samples_per_cycle,1.5
+fdeq_lane_compact,cell_area_um2,6876.03
+fdeq_lane_compact,core_area_um2,12656.5
+fdeq_lane_compact,die_area_um2,13436.4
+fdeq_lane_compact,excepted_endpoints,0
+fdeq_lane_compact,exceptions,2
+fdeq_lane_compact,hold_slack_ns,0.009944
+fdeq_lane_compact,latency_spread_cycles,0
+fdeq_lane_compact,period_ns,0.88889
+fdeq_lane_compact,power_mw,90.7894
+fdeq_lane_compact,setup_slack_ns,0.035734
+fdeq_lane_compact,synth_cells,38417
+fdeq_lane_compact,timed_endpoints,35160
+fdeq_lane_compact,wire_length_um,213834
+fdeq_lane_compact_metal,bench_latency_cycles,144
+fdeq_lane_compact_metal,bench_samples_per_cycle,1.5
+fdeq_lane_compact_metal,cell_area_um2,6876.03
+fdeq_lane_compact_metal,core_area_um2,12656.5
+fdeq_lane_compact_metal,die_area_um2,13436.4
+fdeq_lane_compact_metal,excepted_endpoints,0
+fdeq_lane_compact_metal,exceptions,2
+fdeq_lane_compact_metal,hold_slack_ns,0.009944
+fdeq_lane_compact_metal,latency_spread_cycles,0
+fdeq_lane_compact_metal,period_ns,0.88889
+fdeq_lane_compact_metal,power_mw,90.79
+fdeq_lane_compact_metal,setup_slack_ns,0.035743
+fdeq_lane_compact_metal,synth_cells,38417
+fdeq_lane_compact_metal,timed_endpoints,35160
+fdeq_lane_compact_metal,wire_length_um,213856
 fdeq_lane_fix1,bench_latency_cycles,144
 fdeq_lane_fix1,bench_samples_per_cycle,1.5
 fdeq_lane_fix1,cell_area_um2,6807.85

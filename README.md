@@ -6,11 +6,19 @@ a 16-sample overlap, runs a 64-point forward transform, weights every bin with
 its mirror bin (Y[k] = A[k]X[k] + B[k]conj(X[N-k])), transforms back, discards
 the overlap and applies a real 2x2 I/Q matrix, at a constant latency. An
 AXI4-Lite port on `clk_cfg` loads the coefficient pages and the matrix. The
-lane is hardened flat on ASAP7 at 1.125 GHz with eight SRAM macros, in a 6:1
-outline that abuts its sister lanes to the north and south.
+lane is hardened flat on ASAP7 at 1.125 GHz with eight SRAM macros, in an
+outline that abuts its sister lanes to the north and south: 6:1 in both speed
+grades, 14% shorter in the derivative.
 
-This is release 1.4 of the lane. It comes in two speed grades built from one
-commit and one RTL: `fdeq_lane` at 1.125 GHz and `fdeq_lane_1250` at
+This is release 1.5 of the lane. It adds the derivative `fdeq_lane_compact`,
+the lane of release 1.4 at 1.125 GHz in a 263.304 x 51.03 um outline, 14% less
+area, for a column of lanes about 43 um narrower. It keeps everything that the
+module sees except the length: function, clocks, ports, pins, port budgets,
+macros, layers, latency and throughput. `make signoff GRADE=compact` and `make
+handoff GRADE=compact` build it into `build/fdeq_lane_compact`. Both speed
+grades stay as released in 1.4.
+
+The speed grades come from one commit and one RTL: `fdeq_lane` at 1.125 GHz and `fdeq_lane_1250` at
 1.25 GHz, in the same outline, pins and port budgets, so that either grade
 drops into the same stack. You choose the grade at build time: `make signoff`
 and `make handoff` build the 1.125 GHz grade into `build/fdeq_lane` and its
@@ -48,6 +56,15 @@ drawn by `flow/picture.tcl`. The close-up pictures of functional change 1,
 fix1-picture`), with the rewired registers, the taken spares, the cut gates
 and the touched wires marked.
 
+![The derivative fdeq_lane_compact by unit, west edge on the left](doc/images/fdeq_lane_compact_units.png)
+
+The derivative's picture is drawn the same way from its final DEF of run r21
+(`doc/images/fdeq_lane_compact_units.png`), with its routed wires in
+`doc/images/fdeq_lane_compact_layout.png`. Its macro block stands 8.3 um west
+of the core's centre, so that the west and east bands hold their own units at
+the same fill. The placement density, congestion and drop maps that decided
+its floorplan are in the record of run r20.
+
 ## Releases
 
 | Release | Commit | Run | What changed |
@@ -57,10 +74,45 @@ and the touched wires marked.
 | 1.2 | 92af0a6 (both layouts; later commits change documents and the crossing report only) | r14 | The 1.25 GHz grade `fdeq_lane_1250` beside the unchanged 1.125 GHz grade: synthesis at each grade's period, SLVT on the slowest paths, the crossing trees within 8 ps, M6 and M7 straps over the register files, port values referred to each port's own registers |
 | 1.3 | 53c83d5 (both layouts and rehearsals; later commits change documents, the feed point report and the DRC seed tools only) | r18 | 750 spare cells in both grades, the metal-only change stage with its frozen sign-off and a rehearsal in each grade, the ECO slack map, the `clk_cfg` chain of the 1.125 GHz grade trimmed toward balance at FF, excess hold buffers taken out |
 | 1.4 | 87a6b73 (both bases, rehearsals and changes; later commits change documents, records, report targets, the hand-off's base note and the CI step runner only) | r19 | Functional change 1: the I/Q matrix resets to zero, made in metal on the 1.3 base layers of both grades from four spare `NOR2x2` cells, with the fixed RTL and testbench as patches, scope proofs, and the changes' own sign-off configurations |
+| 1.5 | 39bdf43 (all three levels; later commits change documents, records, the ECO slack map's levels, the tool table and the search of a level's path only) | r20, r21 | The derivative `fdeq_lane_compact` in a 263.304 x 51.03 um outline: each level's settings folder and outline figures, the macro block placed by the bands' fill, a global density of 0.75, the 1.25 GHz grade's straps over the macros and SLVT aim, 650 spares with the `clk_cfg` groups chosen from placement, generated supply feed points; both grades rebuilt byte for byte |
 
 Releases 1.0 to 1.3 rebuild from their commits with the same commands.
 
 ## Targets and results
+
+### Release 1.5, the derivative `fdeq_lane_compact`
+
+Run r21 (`runs/r21_release_1_5.rst`) built the derivative from a fresh clone
+with an empty `build/`, signed it off, ran its own checks and its rehearsal,
+and released it with `--release`; its layout is byte for byte that of the
+decisive trial, attempt 3 of run r20 (`runs/r20_compact_trials.rst`). The
+base's figures are those of the 1.125 GHz grade in run r19.
+
+| Target | Specification | `fdeq_lane_compact` (r21) | `fdeq_lane` (r19) |
+|---|---|---|---|
+| Outline | 263.304 x 51.03 um, die area 13,436.0 to 13,436.8 um2 | 263.304 x 51.03 um, 13,436.4 um2, 5.160:1 | 306.18 x 51.03 um, 15,624.4 um2, 6:1 |
+| Area saving | 14% less than the base | 2,188.0 um2 less, 14.0% | |
+| Function | release 1.4, matrix zero after a full reset | the fixed testbench passes on the RTL and in gate simulation of the synthesis and final netlists | the same, made in metal |
+| Sign-off | SIGNOFF PASS and `--release` PASS | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed, record 17 of 17 | SIGNOFF PASS, 29 passed (1.3 base) |
+| Setup at SS | at least +25 ps, both modes | +35.7 ps | +29.8 ps |
+| Hold at FF | at least +5 ps, both modes | +9.9 ps | +9.7 ps |
+| Static IR drop | 2% per rail | VDD 1.28%, VSS 1.28%, both at reorder bank 3 (the base's grid: 1.80%, 1.56%, r20) | VDD 1.76%, VSS 1.53% |
+| SLVT share | at most 28% of cells | 16 cells, 0.04% | none |
+| Stage balance | within 20% of the period, 177.8 ps | spread 127.1 ps | 120.8 ps |
+| `clk_cfg` tree | within 30 ps of `clk_core` at the crossing registers, at SS and FF | 0.5 ps at SS, 0.0 ps at FF (final stage) | 13.9 ps at SS, 1.3 ps at FF |
+| Latency, throughput | constant, at most 184 cycles; 1.5 samples per cycle | 144 cycles in all 12 runs; 1.5 | 144; 1.5 |
+| Weighting slice | at most 9 register stages | 6 | 6 |
+| Utilization | 60% at the floorplan; routed reported | 61.1% at the floorplan, 65.50% routed | 52.3%, 55.75% |
+| Spare cells, reach | 26 by 3 and 13 by 2 groups; at most 14 and 25 um | 650 cells, 86.1 um2; 13.18 and 22.22 um | 750 cells, 99.3 um2; 13.39 and 22.27 um |
+| Cells | about 52,000 planned, reported | 43,703 placed, 650 of them spares; 38,417 synthesized | 43,317 placed; 38,295 synthesized |
+| Hold buffers | reported | 1,263 | 1,205 |
+| Wire | reported | 213,834 um | 224,851 um (1.4) |
+| Power | reported, workload at TT | 90.8 mW | 90.4 mW |
+| Scan | 16 chains, stitched after the tree, spares in their clock's chains | 16 chains shifted in simulation; 3 spare flops on `clk_cfg` in chain 0 | 16 chains; 5 spare flops on `clk_cfg` |
+| Metal-only change | rehearsal signs off with the frozen check, no cell added or moved | SIGNOFF PASS, 30 passed, frozen 10 of 10; no cell added, moved, removed or resized; 5 nets rerouted; the inverter pair costs 44.4 ps | SIGNOFF PASS, 31.0 ps |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% (849 lines) and 100% (441 branches); 27 of 30, 19 of 20 | 100% and 100%; 27 of 30, 19 of 20 |
+| Own checks | proofs, scan, reset, SLVT, stages, slice, latency, spares, floorplan | 11 of 11, with the floorplan check and the feed points | 9 of 9 |
+| DRC | sign-off's draw, and further draws over the macro columns and the east band first | sign-off's draw and 9 further seeds all passed; 140 of 162 windows drawn, the 22 never drawn listed in r21 | see r18 |
 
 Release 1.4 is functional change 1 in metal on the 1.3 base layers, so its
 layouts are the 1.3 layouts with four registers rewired. Its table comes from
@@ -220,7 +272,15 @@ pair on a data net, and then functional change 1.
 
 ## Status
 
-Closed: functional change 1 of each grade ends in SIGNOFF PASS and in
+Release 1.5, from commit 39bdf43 (run r21): the derivative `fdeq_lane_compact`
+ends in SIGNOFF PASS (29 passed) and `--release` SIGNOFF PASS (30 passed, record 17 of 17), inside the 263.304 x
+51.03 um outline, with every own check passing (11 of 11). Its rehearsal
+ends in SIGNOFF PASS under the frozen check, with no cell added or moved. In the same clean-checkout run both grades' bases, rehearsals
+and functional change 1 rebuilt byte for byte against run r19 and each of the six ended in SIGNOFF PASS (29, 30 and 30 passed per grade), with 12 of 12 checksums equal to r19's.
+No figure of the derivative misses its target, so no miss is listed; its three
+layouts and their causes are in run r20. DRC: sign-off's own draw and 9 further seeds over the derivative all passed and reached 140 of its 162 windows; the 22 windows that no draw reached are listed in run r21, most of them over the register file columns.
+
+Release 1.4: functional change 1 of each grade ends in SIGNOFF PASS and in
 `signoff run signoff/NAME_fix1.toml --release` PASS, with its frozen check
 against the 1.3 base, no cell added, moved, removed or resized, and every own
 check of the changed layout passing (run r19). In the same clean-checkout run
@@ -260,16 +320,27 @@ Open, and written down in the records:
   its mutants check ("Text file busy", a race inside the command, seen in a
   CI run of r19). `make ci` runs a step that meets this fault once more and
   prints that it did (`scripts/ci_step.sh`); a second failure fails the step.
+* The derivative: its 22 DRC windows that no draw reached are listed in
+  r21. The drop map that `make maps` draws comes from the router's own
+  analysis at default activity and follows sign-off's figure poorly (r20), so
+  only sign-off's drop decides. A comment in
+  `flow/fdeq_lane_compact/setup.tcl` puts about 6,300 um2 of cells on about
+  9,700 um2 of free rows at global placement, where the placer reported
+  5,149 um2 of cells on 7,993 um2 (r20, and the plan's placement density
+  section). The comment was left as released, since editing it would change
+  the stage's inputs and rebuild the layout; the density that it sets, 0.75,
+  stands on the placer's figures.
 * The rehearsals measured the cost of an `INVx2` pair only. A complex spare
   gate at the full reach is slower and unmeasured, so the ECO slack map takes
   the whole pair's cost for one gate (r17).
 
 The RTL in `rtl/` is frozen and shared by both grades, and stays the 1.3
-base. It changed once since the freeze of r06, in the configuration side only,
+base; the derivative synthesizes it with the fixed configuration unit of
+`eco/fix1/`. It changed once since the freeze of r06, in the configuration side only,
 to stage the I/Q matrix behind a commit register (design review DR-13, run
 r07). Release 1.4 changes the function by a patch in `eco/fix1/` that a later
-full build of a derivative takes into `rtl/`. The outline has not changed
-since r06.
+full build of a derivative takes into `rtl/`. The grades' outline has not
+changed since r06; the derivative's is its own, 4,876 sites long.
 
 ## Building and testing
 
@@ -281,22 +352,24 @@ names those tools; the rest of the repository reaches them through
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, for both grades: sign-off lock, design and bench checks (with coverage and mutants for the 1.125 GHz grade; the RTL is the same), the flow through global placement with its checks, equivalence of the placed netlist, the early sign-off run, the floorplan check and the spare inventory of the placement; for functional change 1, the patched sources against their patches, the fixed design's design and bench checks and the scope proof of each grade (its coverage, mutants and layout are left to `make signoff`) |
-| `GRADE=1250` | Added to any target below, builds and checks the 1.25 GHz grade in `build/fdeq_lane_1250/` with `signoff/fdeq_lane_1250.toml` |
+| `make ci` | The test command, for both grades: sign-off lock, design and bench checks (with coverage and mutants for the 1.125 GHz grade; the RTL is the same), the flow through global placement with its checks, equivalence of the placed netlist, the early sign-off run, the floorplan check and the spare inventory of the placement; for functional change 1, the patched sources against their patches, the fixed design's design and bench checks and the scope proof of each grade (its coverage, mutants and layout are left to `make signoff`); for the derivative, whose RTL and testbench are functional change 1's, its design description held to the change's (`design-reuse-check`), then its placement, equivalence, early sign-off, floorplan check and spare inventory (its sign-off, own checks and rehearsal are left to `make signoff GRADE=compact`) |
+| `GRADE=1250`, `GRADE=compact` | Added to any target below, builds and checks the 1.25 GHz grade in `build/fdeq_lane_1250/` with `signoff/fdeq_lane_1250.toml`, or the derivative in `build/fdeq_lane_compact/` with `signoff/fdeq_lane_compact.toml` |
 | `make synth` | Synthesis into `build/fdeq_lane/synth/` |
 | `make final` | Floorplan, placement, cloning, clock tree, routing, ECO and final stage, with GDS and pictures |
-| `make handoff` | Release 1.4: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of functional change 1 in `build/fdeq_lane_fix1/handoff/`, with `base.txt` naming the 1.3 base; `make handoff-base` writes the 1.3 views into `build/fdeq_lane/handoff/` |
-| `make signoff` | The whole flow, the sign-off command and the project's own checks of the base, then the rehearsal of a metal-only change and functional change 1, each with its sign-off (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | Release 1.4: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of functional change 1 in `build/fdeq_lane_fix1/handoff/`, with `base.txt` naming the 1.3 base; `make handoff-base` writes the 1.3 views into `build/fdeq_lane/handoff/`; with `GRADE=compact`, the derivative's own views in `build/fdeq_lane_compact/handoff/` |
+| `make signoff` | The whole flow, the sign-off command and the project's own checks of the base, then the rehearsal of a metal-only change and, in the grades, functional change 1, each with its sign-off (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make fix1`, `make signoff-fix1`, `make check-own-fix1` | Functional change 1 from `eco/NAME.fix1.changes` on the final database into `build/NAME_fix1/`, its sign-off with the fixed design, and its own checks (`check-own-fix1-selftest` for their self-tests) |
 | `make fix1-sources`, `make fix1-synth`, `make fix1-scope`, `make fix1-bench-demos` | The patched RTL and testbench from their patches, the fixed RTL's synthesis, the scope proof of the base against the fixed netlist, and each testbench failing on the other RTL |
 | `make fix1-slack`, `make fix1-picture`, `make fix1-drc-windows`, `make checksums` | The changed D pins' slack before and after (`FIX_SLACK_SOURCE=signoff` on sign-off's parasitics), the close-up picture, the DRC windows of the change and the runs that drew them, and the checksums of the layouts |
-| `make check-own` | The project's own checks: proofs of the cloned and the final netlist, scan shift, four-state reset, SLVT share, stage balance, slice depth, latency, and the spare inventory and reach |
+| `make check-own` | The project's own checks: proofs of the cloned and the final netlist, scan shift, four-state reset, SLVT share, stage balance, slice depth, latency, and the spare inventory and reach; for the derivative also the floorplan check and its feed points against its straps |
+| `make maps` | Placement density, global route congestion and static drop estimate of a placed stage (`MAP_STAGE`, `2_place` by default), drawn by OpenROAD, with a summary by band in `build/NAME/maps/` |
+| `make supply-sources`, `make outline-figures` | The sign-off feed points of the level from its floorplan's M9 straps (`supply-sources-check` compares them), and the search of the level's path for the base's outline figures |
 | `make report-crossings`, `make report-hold` | Crossing paths of each corner, and hold buffers by stage and endpoint class |
 | `make readings`, `make report-power`, `make report-straps` | After `make signoff`: scan links, each repair stage's hold estimate against sign-off, the east band's units, the power by group of cells, and the current of each M9 feed point |
 | `make grade-readings` | Setup readings of a layout at the grade's period (`READING_STAGE`, `READING_SPEF_DIR`, `READING_REPAIR=1` for the trials of LVT sizing and SLVT moves), and the leakage at SS |
 | `make drc-seeds` | After `make final`: sign-off's DRC with further seeds (`DRC_SEEDS`), and the windows each one checked; `scripts/drc_seed_windows.py` finds which windows a seed will draw |
 | `make metal`, `make signoff-metal` | A metal-only change from a change list in `eco/` (`CHANGE_LIST`, the grade's rehearsal by default) on the final database, into `build/NAME_metal/`, and its sign-off with the frozen check |
-| `make check-spares`, `make eco-map` | The spare inventory after each stage and the spare reach; the ECO slack map of both grades after their sign-off runs |
+| `make check-spares`, `make eco-map` | The spare inventory after each stage and the spare reach; the ECO slack map of both grades and the derivative after their sign-off runs |
 | `make sim` | The bench in the four-state simulator |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
@@ -313,10 +386,10 @@ changes.
 | `model/`, `tests/cases/` | The bit-exact reference model and the cases it generates |
 | `tb/` | The self-checking testbench and its runs |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | Floorplan, power grid, placement with spare cells, cloning, clock tree, routing, ECO, final and metal-only change scripts, and the readings and hold reports of the final layout |
+| `flow/` | The stages (floorplan, power grid, placement with spare cells, cloning, clock tree, routing, ECO, final and metal-only change), their library, each level's settings folder (`flow/fdeq_lane/` for both grades, `flow/fdeq_lane_compact/` for the derivative), the maps, and the readings and hold reports of the final layout |
 | `scripts/` | The project's own checks: floorplan and scan targets, scan shift, four-state reset, SLVT share, stage balance, slice depth, latency and the spare inventory; the view summary, the power split, the ECO slack map, the route comparison of a change and the DRC seed tools |
 | `eco/` | The change lists of metal-only changes (each grade's rehearsal and functional change 1), the broken lists of the self-tests, the RTL and testbench patches of functional change 1 with the files they give, and its make targets |
-| `signoff/` | The locked limits of each grade, the sign-off configurations of each grade, its rehearsal and its functional change 1, their shared settings, and the lists of cloned registers that the clone stage writes |
-| `designs/` | The design descriptions of the 1.25 GHz grade, whose clocks differ from `design.json`'s, and of functional change 1 in each grade |
+| `signoff/` | The locked limits of each level, the sign-off configurations of each level, its rehearsal and, in the grades, functional change 1, their shared settings, the supply feed points generated from each outline's straps, and the lists of cloned registers that the clone stage writes |
+| `designs/` | The design descriptions of the 1.25 GHz grade, whose clocks differ from `design.json`'s, of functional change 1 in each grade, and of the derivative |
 | `runs/` | The run table and a record of each run that decided something |
 | `tools/` | The tool layer |
