@@ -36,9 +36,10 @@ def parse_arguments():
     return parser.parse_args()
 
 
-def windows_of(folder, expected, pool):
-    """Grid cells of the window layouts in a run folder."""
+def windows_of(folder, pool):
+    """Grid cells of the window layouts in a run folder, whose own die gives the window count."""
     grid = Grid(read_die(folder))
+    expected = window_count(grid)
     drc = os.path.join(folder, "drc")
     files = [os.path.join(drc, f"window{number}.gds") for number in range(expected)]
     cells = set()
@@ -62,10 +63,18 @@ def start(config, seed, folder):
                             stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
 
 
-def written(folder, expected):
-    """Tell whether every window layout is written, and the deck has started on one."""
+def written(folder):
+    """Tell whether every window layout is written, and the deck has started on one.
+
+    The window count follows from the die of the layout that the run exported,
+    so it is known only once that layout is written.
+    """
     drc = os.path.join(folder, "drc")
     if not os.path.isdir(drc):
+        return False
+    try:
+        expected = window_count(Grid(read_die(folder)))
+    except (SeedError, OSError):
         return False
     names = os.listdir(drc)
     return all(f"window{number}.gds" in names for number in range(expected)) and any(name.endswith(".cmd") for name in names)
@@ -102,13 +111,12 @@ def main():
             running[seed] = (start(args.config, seed, folder), folder, time.time())
         time.sleep(5)
         for seed, (process, folder, started) in list(running.items()):
-            expected = 38 if grid is None else window_count(grid)
-            if written(folder, expected) or process.poll() is not None or time.time() - started > WAIT_SECONDS:
+            if written(folder) or process.poll() is not None or time.time() - started > WAIT_SECONDS:
                 os.killpg(process.pid, 15)
                 process.wait()
                 del running[seed]
                 try:
-                    grid, cells = windows_of(folder, expected, pool)
+                    grid, cells = windows_of(folder, pool)
                 except (SeedError, OSError) as error:
                     say(f"seed {seed}: FAIL: {error}")
                     return 1
