@@ -315,9 +315,64 @@ Windows never drawn: 22 of 162, as column and row.
 * In the east band: (19, 0) and (23, 0).
 * In the west band: (0, 4), (0, 5), (1, 0), (1, 1) and (3, 5).
 
-The other seeds of the screening were not drawn in this session. Before
+The other seeds of the screening were not drawn in the release clone. Before
 seeds 13 and 16 were drawn, none of them would have added more than five
 windows of the macro block and the east band.
+
+Further draws over the 22 windows
+---------------------------------
+
+After the release clone was lost, the fresh clone of the release commit
+39bdf43 that rebuilt the derivative (checksums above) screened seeds 6 to 100,
+leaving out those already drawn, with the 22 windows as the target
+(``scripts/drc_seed_windows.py --target``). The screening's first batch
+exposed a fault in the script: it took the grades' 38 windows for the first
+runs, so on the derivative's 36 it would have waited out its time limit and
+then read two windows that do not exist. Commit a5cd9a8 takes the count from
+each run's own die. Eight seeds (49, 21, 40, 18, 30, 95, 63, 64), chosen
+greedily, reached 20 of the 22; no seed up to 100 drew window (9, 0) or
+(18, 1). Counting how often each window fell in the 91 screened seeds shows
+that sign-off's draw is not uniform: a window of the macro columns (columns 6
+to 10 and 14 to 18) fell in 7 of the 91 seeds at the median, one of the rest
+of the die in 24.5. A second
+screening of seeds 101 to 300 with only those two windows as the target found
+(18, 1) in seeds 119, 126, 134 and 258 and (9, 0) in 203, 214, 268 and 271.
+Seeds 119 and 203 were drawn with the eight others (``make drc-seeds
+GRADE=compact DRC_SEEDS="49 21 40 18 30 95 63 64 119 203"``), and every draw
+passed:
+
+.. code-block:: text
+
+   seed     verdict  checked   new  union  union %  seconds
+   49       pass          36    36     36     22.2      792
+   21       pass          36    25     61     37.7      795
+   40       pass          36    24     85     52.5      808
+   18       pass          36    16    101     62.3      796
+   30       pass          36    11    112     69.1      788
+   95       pass          36     9    121     74.7      752
+   63       pass          36     4    125     77.2      763
+   64       pass          36     6    131     80.9      771
+   119      pass          36     5    136     84.0      552
+   203      pass          36     3    139     85.8      528
+
+   First seed to check each window ('.' for none)
+     row 5 1.3021.300.1214..723.1..503
+     row 4 2212119211.01045.3.00042020
+     row 3 204304521071506.23305453331
+     row 2 2912628.4540302.43302082812
+     row 1 102016530.00101.0581.724014
+     row 0 001.02.0192800.631.772.007.
+     0 = seed 49, 1 = seed 21, 2 = seed 40, 3 = seed 18, 4 = seed 30,
+     5 = seed 95, 6 = seed 63, 7 = seed 64, 8 = seed 119, 9 = seed 203
+
+   PASS: 10 of 10 seeds read, 139 windows checked in all of 162
+
+Each of the 22 windows that the release clone's draws did not reach is
+checked by one of these draws, so every one of the derivative's 162 windows
+passed sign-off's deck in at least one draw: 140 in the release clone and the
+other 22 on the rebuilt layout of the same commit. The release clone's own
+layout checksums were not kept (see above), so the rebuilt layout stands in
+for it by its repeatable checksums.
 
 CI
 ==

@@ -112,7 +112,7 @@ base's figures are those of the 1.125 GHz grade in run r19.
 | Metal-only change | rehearsal signs off with the frozen check, no cell added or moved | SIGNOFF PASS, 30 passed, frozen 10 of 10; no cell added, moved, removed or resized; 5 nets rerouted; the inverter pair costs 44.4 ps | SIGNOFF PASS, 31.0 ps |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% (849 lines) and 100% (441 branches); 27 of 30, 19 of 20 | 100% and 100%; 27 of 30, 19 of 20 |
 | Own checks | proofs, scan, reset, SLVT, stages, slice, latency, spares, floorplan | 11 of 11, with the floorplan check and the feed points | 9 of 9 |
-| DRC | sign-off's draw, and further draws over the macro columns and the east band first | sign-off's draw and 9 further seeds all passed; 140 of 162 windows drawn, the 22 never drawn listed in r21 | see r18 |
+| DRC | sign-off's draw, and further draws over the macro columns and the east band first | every one of the 162 windows passed in at least one draw: sign-off's own and 9 further seeds in the release clone (140 windows), and 10 more seeds over the other 22 on the rebuilt layout of the release commit (r21) | see r18 |
 
 Release 1.4 is functional change 1 in metal on the 1.3 base layers, so its
 layouts are the 1.3 layouts with four registers rewired. Its table comes from
@@ -278,7 +278,7 @@ ends in SIGNOFF PASS (29 passed) and `--release` SIGNOFF PASS (30 passed, record
 ends in SIGNOFF PASS under the frozen check, with no cell added or moved. In the same clean-checkout run both grades' bases, rehearsals
 and functional change 1 rebuilt byte for byte against run r19 and each of the six ended in SIGNOFF PASS (29, 30 and 30 passed per grade), with 12 of 12 checksums equal to r19's.
 No figure of the derivative misses its target, so no miss is listed; its three
-layouts and their causes are in run r20. DRC: sign-off's own draw and 9 further seeds over the derivative all passed and reached 140 of its 162 windows; the 22 windows that no draw reached are listed in run r21, most of them over the register file columns.
+layouts and their causes are in run r20. DRC: every one of the derivative's 162 windows passed sign-off's deck in at least one draw. The release clone's own draw and 9 further seeds reached 140; 10 more seeds, chosen by screening for the other 22, were drawn on the derivative rebuilt from the release commit (run r21).
 
 Release 1.4: functional change 1 of each grade ends in SIGNOFF PASS and in
 `signoff run signoff/NAME_fix1.toml --release` PASS, with its frozen check
@@ -320,8 +320,10 @@ Open, and written down in the records:
   its mutants check ("Text file busy", a race inside the command, seen in a
   CI run of r19). `make ci` runs a step that meets this fault once more and
   prints that it did (`scripts/ci_step.sh`); a second failure fails the step.
-* The derivative: its 22 DRC windows that no draw reached are listed in
-  r21. The drop map that `make maps` draws comes from the router's own
+* The derivative: 22 of its DRC windows were drawn on a rebuild of the
+  release commit rather than in the release clone, whose layout checksums
+  were lost with its folder; the rebuild repeats to the same bytes (r21).
+  The drop map that `make maps` draws comes from the router's own
   analysis at default activity and follows sign-off's figure poorly (r20), so
   only sign-off's drop decides. A comment in
   `flow/fdeq_lane_compact/setup.tcl` puts about 6,300 um2 of cells on about
