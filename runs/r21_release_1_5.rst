@@ -411,6 +411,11 @@ rebuilds ran beside it, and ended in 936 s (15.6 minutes):
    design reuse: designs/fdeq_lane_compact.json names the RTL, bench, clocks and resets of
    designs/fdeq_lane_fix1.json (24 files), and only its own layout settings (flow/fdeq_lane_compact/setup.tcl)
 
+A second clean clone, of commit d8eb033 (after the further DRC draws; the
+commit after it adds only this paragraph), ran ``.ci/run`` with an empty HOME
+alone on the machine and gave the same 23 steps, 23 passed and 0 failed, in
+771 s (12.9 minutes).
+
 The derivative adds five steps and the design reuse check, which holds its
 design description to functional change 1's, whose design and bench steps
 CI already runs (DR-36). Its sign-off, own checks and rehearsal are left to
