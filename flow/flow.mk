@@ -83,7 +83,7 @@ maps: $(MAP_PREFIX)_summary.txt
 $(MAP_PREFIX)_summary.txt: $(BUILD)/$(MAP_STAGE).odb $(LAYOUT_FLOW)/maps.tcl scripts/map_summary.py
 	$(call layout_step,$(MAP_STAGE)_maps,QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) MAP_DEF=$(BUILD)/$(MAP_STAGE).def \
 	  MAP_PREFIX=$(MAP_PREFIX) $(OPENROAD) -exit -no_splash $(LAYOUT_FLOW)/maps.tcl)
-	python3 scripts/map_summary.py $(MAP_PREFIX) --def $(BUILD)/$(MAP_STAGE).def --report $@
+	python3 scripts/map_summary.py $(MAP_PREFIX) --def $(BUILD)/$(MAP_STAGE).def --macros $(LEVEL_MACROS) --report $@
 
 $(BUILD)/%.png: $(BUILD)/%.odb
 	$(call layout_step,$*_picture,QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash $(LAYOUT_FLOW)/picture.tcl)
@@ -161,7 +161,7 @@ $(BUILD)/6_final_small.png: $(BUILD)/6_final.odb
 # Draw the final layout with its macros named and its cells coloured by unit
 $(BUILD)/6_final_units.png: $(BUILD)/6_final.odb $(BUILD)/6_final.def
 	$(call layout_step,6_final_units_picture,klayout -zz -r $(LAYOUT_FLOW)/unit_picture.py \
-	  -rd def_file=$(BUILD)/6_final.def -rd png_file=$@ -rd "lef_files=$(KIT_LEFS)" -rd width=1600)
+	  -rd def_file=$(BUILD)/6_final.def -rd png_file=$@ -rd "lef_files=$(KIT_LEFS)" -rd width=1600 -rd macros=$(LEVEL_MACROS))
 
 # Crossing paths between the two clocks, each corner in a session of its own
 .PHONY: report-crossings

@@ -13,6 +13,7 @@ settings = {
     "png_file": png_file,
     "lef_files": lef_files.split(),
     "width": int(width),
+    "macros": int(globals().get("macros", "8")),
 }
 
 
@@ -173,8 +174,8 @@ for name, (master, _, _, _) in components.items():
         print(f"unit picture: no unit for {name} ({master})")
 print(f"unit picture: {kinds['named']} named with {len(macros)} macros, {kinds['generic']} numbered, "
       f"{kinds['buffer']} buffers, {kinds['tap']} tap, {kinds['fill']} fill, {kinds['unmatched']} unmatched")
-if len(macros) != 8:
-    fail(f"found {len(macros)} macros, not 8")
+if len(macros) != settings["macros"]:
+    fail(f"found {len(macros)} macros, not {settings['macros']}")
 
 # Walk back from every named instance through the numbered logic that feeds
 # it, nearest register first; buffers pass the walk on but stay grey
@@ -275,6 +276,9 @@ def macro_words(name):
     match = re.search(r"u_coef_(p\d)_(lo|hi)", name)
     if match:
         return ["coef", match.group(1), match.group(2)]
+    match = re.search(r"u_coef_(lo|hi)", name)
+    if match:
+        return ["coef", match.group(1)]
     return [name]
 
 

@@ -7,9 +7,12 @@ x0,y0,x1,y1,value), and the stage's DEF for the die and the macros. Splits the
 core into the west band, the macro block and the east band at the macros'
 outer halos, and gives each band's placement density (mean and densest bin)
 and congestion (worst bin), a profile along the lane in 10 um columns, and the
-worst static drop bins of each net. Fails on a missing or unparsed table.
+worst static drop bins of each net. Where rows stand between a macro column
+and the north core edge, as in a level with stacked or single macros, it
+gives the cells placed in that corridor by unit. Fails on a missing or
+unparsed table, and on a layout without the level's number of macros.
 
-    map_summary.py PREFIX --def DEF [--halo UM] --report FILE
+    map_summary.py PREFIX --def DEF [--halo UM] [--macros N] --report FILE
     map_summary.py --self-test --work DIR
 """
 
@@ -65,7 +68,23 @@ def macro_sizes():
     return sizes
 
 
-def read_def(path):
+def cell_sizes():
+    """Read the standard cells' sizes from the kit's LEF files."""
+    lef_dir = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
+    sizes = {}
+    for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"):
+        path = os.path.join(lef_dir, name)
+        if not os.path.exists(path):
+            fail(f"{path} is missing")
+        for match in re.finditer(r"^MACRO (\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", open(path).read(),
+                                 re.MULTILINE | re.DOTALL):
+            sizes[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    if not sizes:
+        fail("the kit's cell LEF files give no cell size")
+    return sizes
+
+
+def read_def(path, macro_count):
     """Give the die box and the macros' x spans in um."""
     if not os.path.exists(path):
         fail(f"{path} is missing")
@@ -87,9 +106,48 @@ def read_def(path):
         x = int(x) / scale
         y = int(y) / scale
         macros.append((name, x, x + width, y, y + height))
-    if len(macros) != 8:
-        fail(f"{path} places {len(macros)} register files, not 8")
+    if len(macros) != macro_count:
+        fail(f"{path} places {len(macros)} register files, not {macro_count}")
     return die_box, macros
+
+
+def corridor_cells(def_path, macros, halo):
+    """Give each corridor over a macro column, its rows' area and its cells' area by unit."""
+    text = open(def_path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = [(int(x) / scale, int(y) / scale) for x, y in
+            re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) ", text, re.MULTILINE)]
+    if not rows:
+        fail(f"{def_path} holds no ROW")
+    core_top = max(y for _, y in rows) + 0.27
+    columns = []
+    for macro in sorted(macros, key=lambda item: item[1]):
+        if columns and macro[1] < columns[-1][1] and macro[2] > columns[-1][0]:
+            low, high, top = columns[-1]
+            columns[-1] = (min(low, macro[1]), max(high, macro[2]), max(top, macro[4]))
+        else:
+            columns.append((macro[1], macro[2], macro[4]))
+    corridors = [(low - halo, high + halo, top + halo, core_top) for low, high, top in columns
+                 if core_top - (top + halo) > 2.0]
+    if not corridors:
+        return []
+    sizes = cell_sizes()
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL)
+    if not components:
+        fail(f"{def_path} has no COMPONENTS section")
+    used = [dict() for _ in corridors]
+    for name, master, x, y in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                                         components.group(1)):
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        x_mid = int(x) / scale + width / 2.0
+        y_mid = int(y) / scale + height / 2.0
+        for index, (x0, x1, y0, y1) in enumerate(corridors):
+            if x0 <= x_mid < x1 and y0 <= y_mid < y1:
+                unit = name.split(".")[0] if "." in name else "top"
+                used[index][unit] = used[index].get(unit, 0.0) + width * height
+    return list(zip(corridors, used))
 
 
 def centre(item):
@@ -101,8 +159,8 @@ def over_macro(item, macros):
     return any(macro[1] <= x < macro[2] and macro[3] <= y < macro[4] for macro in macros)
 
 
-def summarize(prefix, def_path, halo):
-    die, macros = read_def(def_path)
+def summarize(prefix, def_path, halo, macro_count):
+    die, macros = read_def(def_path, macro_count)
     density = read_bins(prefix + "_density.csv")
     # A register file blocks the tracks of its layers, which reads as full: leave its bins out
     congestion = [item for item in read_bins(prefix + "_congestion.csv") if not over_macro(item, macros)]
@@ -141,6 +199,22 @@ def summarize(prefix, def_path, halo):
             lines.append(f"  x {start:6.1f} to {end:6.1f}: density {mean:5.1f}% mean, "
                          f"{max(item[4] for item in column):5.1f}% most; congestion {worst_jam:5.1f}% most")
         start = end
+    corridors = corridor_cells(def_path, macros, halo)
+    if corridors:
+        lines.append("")
+        lines.append("corridors over the macro columns, up to the north core edge: cells by unit (um2)")
+        total_rows = 0.0
+        total_cells = 0.0
+        for (x0, x1, y0, y1), units in corridors:
+            area = (x1 - x0) * (y1 - y0)
+            cells = sum(units.values())
+            total_rows += area
+            total_cells += cells
+            ranked = ", ".join(f"{unit} {value:.1f}" for unit, value in sorted(units.items(), key=lambda item: -item[1]))
+            lines.append(f"  x {x0:6.2f} to {x1:6.2f}, y {y0:5.2f} to {y1:5.2f}: {cells:6.1f} of {area:6.1f} um2 "
+                         f"({100 * cells / area:4.1f}%): {ranked}")
+        lines.append(f"  all corridors: {total_cells:.1f} um2 of cells on {total_rows:.1f} um2 "
+                     f"({100 * total_cells / total_rows:.1f}%)")
     lines.append("")
     for net, bins in drops.items():
         worst = sorted(bins, key=lambda item: -item[4])[:5]
@@ -176,6 +250,7 @@ def main():
     parser.add_argument("prefix", nargs="?")
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--halo", type=float, default=2.0)
+    parser.add_argument("--macros", type=int, default=8)
     parser.add_argument("--report")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--work", default="build/checks/selftest/maps")
@@ -184,7 +259,7 @@ def main():
         sys.exit(0 if self_test(args.work) else 1)
     if not args.prefix or not args.def_path or not args.report:
         parser.error("PREFIX, --def and --report are needed")
-    lines = summarize(args.prefix, args.def_path, args.halo)
+    lines = summarize(args.prefix, args.def_path, args.halo, args.macros)
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -1,0 +1,1 @@
+../fdeq_lane/pdn.tcl

@@ -1,0 +1,1 @@
+../fdeq_lane/place.tcl
