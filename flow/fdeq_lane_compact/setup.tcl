@@ -165,10 +165,10 @@ set output_units {u_iq_matrix u_out_select}
 
 # Placement; SLVT cells stay out of repairs until timing repair holds their share
 #
-# About 6,300 um2 of cells reach global placement, and the rows left beside the
-# macros, halos and hold-buffer strips hold about 9,700 um2, a uniform density
-# of about 0.65; repairs, the clock tree, hold buffers, taps and spares bring
-# the final utilization to about 64% of the core. The target density stands
+# The placer counts 5,149 um2 of cells at global placement on 7,993 um2 of
+# rows left beside the macros, halos and hold-buffer strips, a least feasible
+# density of 0.644 (run r20); repairs, the clock tree, hold buffers, taps and
+# spares bring the final utilization to about 64% of the core. The target density stands
 # above that final fill, so the placer may spread the logic without running
 # out of room.
 set place_density 0.75
