@@ -167,7 +167,7 @@ fix1-fifth-register: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 # carries the change from its RTL on, hands off its own layout's views.
 .PHONY: handoff handoff-base
 
-ifneq ($(COMPACT),)
+ifneq ($(DERIVATIVE),)
 handoff: final
 	$(MAKE) --no-print-directory handoff-views
 else

@@ -7,11 +7,11 @@ if {[info commands ord::get_db] eq ""} {
     puts "check_floorplan: LAYOUT_ROUTER is not set; run it from make"
     exit 1
   }
-  set ::env(CHECK_SELF_TEST) 0
+  set cases {""}
   set ::env(CHECK_DEF) $::env(LAYOUT_PLACED_DEF)
   foreach argument $argv {
     if {$argument eq "--self-test"} {
-      set ::env(CHECK_SELF_TEST) 1
+      set cases {pin column}
     } else {
       set ::env(CHECK_DEF) $argument
     }
@@ -21,11 +21,20 @@ if {[info commands ord::get_db] eq ""} {
   set ::env(SETTINGS_DIR) $::env(LAYOUT_SETTINGS)
   set ::env(BUILD) [file dirname $::env(CHECK_DEF)]
   set ::env(CHECK_FLOORPLAN_DEF) [file join $::env(BUILD) 1_floorplan.def]
-  if {[catch {exec {*}$::env(LAYOUT_ROUTER) [info script] <@ stdin >@ stdout 2>@ stderr} message options]} {
-    set status [lindex [dict get $options -errorcode] end]
-    exit [expr {[string is integer -strict $status] && $status > 0 ? $status : 1}]
+
+  # Run the check, or each self-test case on its own broken copy
+  set status 0
+  foreach case $cases {
+    set ::env(CHECK_SELF_TEST) $case
+    if {[catch {exec {*}$::env(LAYOUT_ROUTER) [info script] <@ stdin >@ stdout 2>@ stderr} message options]} {
+      set code [lindex [dict get $options -errorcode] end]
+      set status [expr {[string is integer -strict $code] && $code > 0 ? $code : 1}]
+    }
   }
-  exit 0
+  if {[llength $cases] > 1} {
+    puts "check_floorplan: self-test [expr {$status == 0 ? {passed, every broken layout failed} : {FAILED}}]"
+  }
+  exit $status
 }
 
 source $::env(FLOW_DIR)/lib/kit.tcl
@@ -60,13 +69,17 @@ proc verdict {name passed detail} {
   puts [format "check_floorplan: %s %-14s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
 }
 
-# Choose the layout, or break a copy of it for the self-test
+# Choose the layout, or break a copy of it for a self-test case: the pin case
+# moves a pin to the north edge (and later a spare cell into a hold buffer
+# strip), the column case moves one macro off its column
 set def_file $::env(CHECK_DEF)
-set self_test [expr {[info exists ::env(CHECK_SELF_TEST)] && $::env(CHECK_SELF_TEST) eq "1"}]
-if {$self_test} {
+set self_test [expr {[info exists ::env(CHECK_SELF_TEST)] ? $::env(CHECK_SELF_TEST) : ""}]
+if {$self_test ne ""} {
   set source [open $def_file]
   set text [read $source]
   close $source
+}
+if {$self_test eq "pin"} {
   regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> die_x die_y
   set moved [regsub {(- in_valid \+ NET in_valid [^;]*\+ (?:FIXED|PLACED) \()[^)]*(\) )\w+ ;} $text \
     "\\1 [expr {$die_x / 2}] $die_y \\2S ;" text]
@@ -75,10 +88,53 @@ if {$self_test} {
     exit 1
   }
   set def_file [file join $::env(BUILD) check_floorplan_broken.def]
+  puts "check_floorplan: self-test, in_valid moved to the north edge in $def_file"
+} elseif {$self_test eq "column"} {
+  # Pick the first macro that stands on another, else the last slot's macro
+  set victim_slot [lindex $macro_slots end]
+  foreach slot $macro_slots {
+    if {[lindex $slot 4 0] eq "on"} {
+      set victim_slot $slot
+      break
+    }
+  }
+  lassign $victim_slot victim_master victim_pattern
+
+  # Shift it 5 um east, within its side of the block
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units
+  set shift [expr {5 * $def_units}]
+  set lines [split $text "\n"]
+  set moved 0
+  set in_components 0
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[string match "COMPONENTS *" $line]} {
+      set in_components 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      break
+    } elseif {$in_components
+              && [regexp {^(\s*- (\S+) (\S+) .*\+ (?:FIXED|PLACED|FIRM) \( )(-?\d+)( -?\d+ \).*)$} $line -> head name master x tail]
+              && $master eq $victim_master && [string match $victim_pattern $name]} {
+      lset lines $index "$head[expr {$x + $shift}]$tail"
+      set victim_name $name
+      incr moved
+    }
+  }
+  if {$moved != 1} {
+    puts "check_floorplan: the self-test found $moved macros of slot $victim_master $victim_pattern to move"
+    exit 1
+  }
+  set text [join $lines "\n"]
+  set def_file [file join $::env(BUILD) check_floorplan_column.def]
+  puts "check_floorplan: self-test, $victim_name moved 5 um east off its column in $def_file"
+} elseif {$self_test ne ""} {
+  puts "check_floorplan: unknown self-test case '$self_test'"
+  exit 1
+}
+if {$self_test ne ""} {
   set broken [open $def_file w]
   puts -nonewline $broken $text
   close $broken
-  puts "check_floorplan: self-test, in_valid moved to the north edge in $def_file"
 }
 
 # Read the layout
@@ -119,33 +175,36 @@ verdict utilization [expr {abs($utilization - $target_utilization_pct) <= $utili
   [format "%.1f%% at the floorplan (target %.0f%% within %.0f points), core %.1f um2" \
     $utilization $target_utilization_pct $utilization_tolerance_pct $core_area]
 
-# Macros upright, flush with a core edge, pins toward the centre line of the
-# macro block, which is the weighting strip's (the core's in the grades)
+# Macros in the level's slots, upright, with their pins toward the centre line
+# of the macro block, which is the weighting strip's (the core's in the grades)
 set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set macros {}
 set macro_centres {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
     lappend macro_centres [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0}]
   }
 }
-if {[llength $macro_centres] == 0} {
+if {[llength $macros] == 0} {
   puts "check_floorplan: FAIL: the layout has no macro"
   exit 1
 }
 set center_x [expr {([tcl::mathfunc::min {*}$macro_centres] + [tcl::mathfunc::max {*}$macro_centres]) / 2.0}]
 set macro_faults {}
-set coefficient_edges {}
-set macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  lappend macros $inst
+
+# Find each macro's side, its pin edge and the core edge that it is flush with
+foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]
   if {[$inst getOrient] ni {R0 MY MX R180} || [$box dy] <= [$box dx]} {
     lappend macro_faults "$name is not upright ([$inst getOrient])"
   }
+  set macro_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set side [expr {$macro_x < $center_x ? "west" : "east"}]
+  set macro_side($name) $side
+  set pin_edge($name) [expr {$side eq "west" ? [$box xMax] : [$box xMin]}]
+
   set pin_x 0.0
   set pin_count 0
   foreach iterm [$inst getITerms] {
@@ -157,32 +216,128 @@ foreach inst [$block getInsts] {
     incr pin_count
   }
   set pin_x [expr {$pin_x / $pin_count}]
-  set macro_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  if {($macro_x < $center_x) != ($pin_x > $macro_x)} {
-    lappend macro_faults "$name has its pins away from the centre line"
+  set facing [expr {$side eq "west" ? "MY" : "R0"}]
+  if {($macro_x < $center_x) != ($pin_x > $macro_x) || [$inst getOrient] ne $facing} {
+    lappend macro_faults "$name has its pins away from the centre line ([$inst getOrient])"
   }
+
   # Allow one M4 track between a macro and its edge, since its pins must sit on the tracks
   if {abs([$box yMax] - [$core yMax]) < $m4_pitch} {
-    set edge north
+    set flush($name) north
   } elseif {abs([$box yMin] - [$core yMin]) < $m4_pitch} {
-    set edge south
+    set flush($name) south
   } else {
-    set edge none
-    lappend macro_faults "$name is flush with neither core edge"
-  }
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    lappend coefficient_edges [list [$box xMin] $edge]
+    set flush($name) none
   }
 }
-set previous ""
-foreach item [lsort -integer -index 0 $coefficient_edges] {
-  if {[lindex $item 1] eq $previous} {
-    lappend macro_faults "coefficient macros do not alternate north and south"
+
+# Name each side's columns by their pin edges, the inner one nearest the centre line
+set column_summary {}
+foreach side {west east} {
+  set edges {}
+  set slot_columns {}
+  foreach inst $macros {
+    if {$macro_side([$inst getName]) eq $side && $pin_edge([$inst getName]) ni $edges} {
+      lappend edges $pin_edge([$inst getName])
+    }
   }
-  set previous [lindex $item 1]
+  foreach slot $macro_slots {
+    if {[lindex $slot 2] eq $side && [lindex $slot 3] ni $slot_columns} {
+      lappend slot_columns [lindex $slot 3]
+    }
+  }
+  set edges [lsort -integer [expr {$side eq "west" ? "-decreasing" : "-increasing"}] $edges]
+  set index 0
+  foreach edge $edges {
+    set column_at($side,$edge) [expr {$index < 2 ? [lindex {inner outer} $index] : "extra"}]
+    incr index
+  }
+  if {[llength $edges] != [llength $slot_columns]} {
+    lappend macro_faults "[llength $edges] macro columns on the $side side, [llength $slot_columns] in its slots"
+  }
+  lappend column_summary "[llength $edges] $side"
 }
-verdict macros [expr {[llength $macro_faults] == 0 && [llength $macros] == 8}] \
-  "[llength $macros] macros[join [lmap fault $macro_faults {string cat ", " $fault}] {}]"
+
+# Match every slot to exactly one macro in its side, column and place
+set stack_gap [expr {round(2 * $macro_halo * $dbu)}]
+set slotted {}
+foreach slot $macro_slots {
+  lassign $slot master_name pattern side column placement
+  set matches {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+      lappend matches $inst
+    }
+  }
+  if {[llength $matches] != 1} {
+    lappend macro_faults "slot $master_name $pattern matches [llength $matches] macros"
+    continue
+  }
+  set inst [lindex $matches 0]
+  set name [$inst getName]
+  set box [$inst getBBox]
+  lappend slotted $name
+  set found_column $column_at($macro_side($name),$pin_edge($name))
+  if {$macro_side($name) ne $side || $found_column ne $column} {
+    lappend macro_faults "$name stands in the $macro_side($name) $found_column column, not the $side $column"
+  }
+
+  if {$placement in {north south}} {
+    if {$flush($name) ne $placement} {
+      lappend macro_faults "$name is not flush with the $placement core edge"
+    }
+  } elseif {[llength $placement] == 2 && [lindex $placement 0] eq "on"} {
+    set below {}
+    foreach other $macros {
+      if {[string match [lindex $placement 1] [$other getName]]} {
+        lappend below $other
+      }
+    }
+    if {[llength $below] != 1} {
+      lappend macro_faults "$name stands on [lindex $placement 1], which matches [llength $below] macros"
+      continue
+    }
+    set below_name [[lindex $below 0] getName]
+    if {$macro_side($below_name) ne $macro_side($name) || $pin_edge($below_name) != $pin_edge($name)} {
+      lappend macro_faults "$name is not in the column of $below_name"
+    }
+    set gap [expr {[$box yMin] - [[[lindex $below 0] getBBox] yMax]}]
+    if {abs($gap - $stack_gap) >= $m4_pitch} {
+      lappend macro_faults [format "%s stands %.3f um above %s, not two halos" $name [expr {double($gap) / $dbu}] \
+        $below_name]
+    }
+  } else {
+    lappend macro_faults "slot $master_name $pattern stands at '$placement', neither north, south nor on a macro"
+  }
+}
+if {[llength $macros] != [llength $macro_slots]} {
+  lappend macro_faults "[llength $macros] macros for [llength $macro_slots] slots"
+}
+foreach inst $macros {
+  set count [llength [lsearch -all -exact $slotted [$inst getName]]]
+  if {$count != 1} {
+    lappend macro_faults "[$inst getName] fills $count slots"
+  }
+}
+
+# Alternate the coefficient macros north and south where every slot stands on a core edge
+if {[llength [lsearch -all -not -regexp [lmap slot $macro_slots {lindex $slot 4}] {^(north|south)$}]] == 0} {
+  set coefficient_edges {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+      lappend coefficient_edges [list [[$inst getBBox] xMin] $flush([$inst getName])]
+    }
+  }
+  set previous ""
+  foreach item [lsort -integer -index 0 $coefficient_edges] {
+    if {[lindex $item 1] eq $previous} {
+      lappend macro_faults "coefficient macros do not alternate north and south"
+    }
+    set previous [lindex $item 1]
+  }
+}
+verdict macros [expr {[llength $macro_faults] == 0}] \
+  "[llength $macros] macros in [llength $macro_slots] slots, columns [join $column_summary {, }][join [lmap fault [lrange $macro_faults 0 5] {string cat ", " $fault}] {}]"
 
 # Keep-outs: halos, hold buffer room, row segments with taps
 set halo [expr {round($macro_halo * $dbu)}]
@@ -282,7 +437,7 @@ foreach inst [$block getInsts] {
 }
 
 # Hold the spare cells off the macros, halos and hold buffer room, fixed and all present
-if {$self_test} {
+if {$self_test eq "pin"} {
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
       set strip $blockage
@@ -588,9 +743,27 @@ foreach blockage [$block getBlockages] {
 }
 set free_area [expr {$row_area - $fixed_area - $strip_area}]
 set uniform_density [expr {$movable_area / $free_area}]
+
+# Take the density from the settings, or from the global placement log where
+# the level derives it there from a margin
+set density_origin "the level's setting"
+if {![info exists place_density]} {
+  set density_origin "derived at global placement"
+  set place_density 0.0
+  set log_file [file join $::env(BUILD) logs 2_1_global.log]
+  if {![file exists $log_file]} {
+    set density_origin "missing, since $log_file is missing"
+  } else {
+    set log [open $log_file]
+    if {![regexp {global density ([0-9.]+) \(margin} [read $log] -> place_density]} {
+      set density_origin "missing from $log_file"
+    }
+    close $log
+  }
+}
 verdict density [expr {$place_density > $uniform_density && $place_density <= 1.0}] \
-  [format "global placement density %.2f, above the uniform %.3f of %.1f um2 of movable cells on %.1f um2 of free rows" \
-    $place_density $uniform_density $movable_area $free_area]
+  [format "global placement density %.2f (%s), above the uniform %.3f of %.1f um2 of movable cells on %.1f um2 of free rows" \
+    $place_density $density_origin $uniform_density $movable_area $free_area]
 
 # Report the verdict
 set failed {}
@@ -599,12 +772,14 @@ foreach result $results {
     lappend failed [lindex $result 0]
   }
 }
-if {$self_test} {
-  if {"pins" in $failed && "keepouts" in $failed} {
-    puts "check_floorplan: self-test passed, the broken layout failed ([join $failed {, }])"
+if {$self_test ne ""} {
+  set must_fail [dict get {pin {pins keepouts} column {macros}} $self_test]
+  set missed [lmap name $must_fail {expr {$name in $failed ? [continue] : $name}}]
+  if {[llength $missed] == 0} {
+    puts "check_floorplan: self-test case $self_test passed, the broken layout failed ([join $failed {, }])"
     exit 0
   }
-  puts "check_floorplan: self-test FAILED, the broken layout passed the pin or the keep-out check"
+  puts "check_floorplan: self-test case $self_test FAILED, the broken layout passed the [join $missed { and }] check"
   exit 1
 }
 if {[llength $failed] > 0} {

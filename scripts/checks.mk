@@ -201,11 +201,31 @@ check-spares-selftest: $(BUILD)/6_final.odb
 	$(call SPARE_SELFTEST,move)
 	$(call SPARE_SELFTEST,reach)
 
+# Hold the six-macro derivative's signal pins to the compact's: its final layout
+# once it exists, else its global placement, against the compact's floorplan,
+# where the pins are placed and stay
+PINS_REFERENCE := $(if $(SIXMACRO),build/fdeq_lane_compact/1_floorplan.def)
+PINS_STAGE ?= $(if $(wildcard $(BUILD)/6_final.odb),6_final,2_1_global)
+
+.PHONY: check-pins check-pins-selftest pins-reference
+
+# Build the compact's floorplan, which is up to date where its layout exists
+pins-reference:
+	@test -n "$(PINS_REFERENCE)" || { echo "pins: FAIL: $(NAME) has no level whose pins it must keep"; exit 1; }
+	$(MAKE) --no-print-directory floorplan GRADE=compact
+
+check-pins: $(BUILD)/$(PINS_STAGE).def pins-reference
+	python3 scripts/check_pins.py $(BUILD)/$(PINS_STAGE).def $(PINS_REFERENCE) --report $(CHECKS_DIR)/pins.txt
+
+check-pins-selftest: $(BUILD)/$(PINS_STAGE).def pins-reference
+	python3 scripts/check_pins.py $(BUILD)/$(PINS_STAGE).def $(PINS_REFERENCE) \
+	    --self-test --work $(CHECKS_DIR)/selftest/pins
+
 # Run every check, or every self-test, and count them
 OWN_CHECKS := eq-clone eq-final check-scan check-xprop check-slvt check-stages check-slice check-latency check-spares \
-  $(if $(COMPACT),check-floorplan supply-sources-check)
+  $(if $(DERIVATIVE),check-floorplan supply-sources-check) $(if $(SIXMACRO),check-pins check-rtl-compare)
 OWN_SELFTESTS := eq-clone-selftest eq-final-selftest $(addsuffix -selftest,$(filter check-%,$(OWN_CHECKS))) metal-selftest \
-  eco-map-selftest $(if $(COMPACT),supply-sources-selftest design-reuse-selftest map-summary-selftest)
+  eco-map-selftest $(if $(DERIVATIVE),supply-sources-selftest map-summary-selftest) $(if $(COMPACT),design-reuse-selftest)
 
 check-own check-own-selftest:
 	@passed=0; \
