@@ -1,8 +1,4 @@
-// Coefficient store of the six-macro derivative: both pages of a bin half in one macro
-//
-// A page holds N/2 words in each bin half, so at N up to 64 both pages of a
-// half fill one 64-word macro: the page is the top address bit. The ports,
-// stages and cycle timing are those of the two-page store of the grades.
+// Coefficient store, both pages in one macro per bin half
 
 module coef_store #(
     parameter N = 64
@@ -65,8 +61,8 @@ module coef_store #(
         end
     end
 
-    // Read the block's page, whose number is the top address bit: the first
-    // word of a block reads the page that rd_first brings
+    // Read the block's page, which is the address bit above the word, so
+    // that the first word of a block reads the page that rd_first brings
     wire [5:0] read_address = ({5'd0, read_page} << SLOT_BITS) | ({1'b0, rd_word[4:0]} & LAST_WORD);
 
     // Write one half of a bin into its page, bins below N/2 into the low macro
