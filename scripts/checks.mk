@@ -223,7 +223,7 @@ check-pins-selftest: $(BUILD)/$(PINS_STAGE).def pins-reference
 
 # Run every check, or every self-test, and count them
 OWN_CHECKS := eq-clone eq-final check-scan check-xprop check-slvt check-stages check-slice check-latency check-spares \
-  $(if $(DERIVATIVE),check-floorplan supply-sources-check) $(if $(SIXMACRO),check-pins check-rtl-compare)
+  $(if $(DERIVATIVE),check-floorplan supply-sources-check) $(if $(SIXMACRO),check-pins check-rtl-compare check-coef-unit)
 OWN_SELFTESTS := eq-clone-selftest eq-final-selftest $(addsuffix -selftest,$(filter check-%,$(OWN_CHECKS))) metal-selftest \
   eco-map-selftest $(if $(DERIVATIVE),supply-sources-selftest map-summary-selftest) $(if $(COMPACT),design-reuse-selftest)
 
