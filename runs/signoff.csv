@@ -119,3 +119,18 @@ fdeq_lane_metal,setup_slack_ns,0.029765
 fdeq_lane_metal,synth_cells,38295
 fdeq_lane_metal,timed_endpoints,35176
 fdeq_lane_metal,wire_length_um,224762
+fdeq_lane_sixmacro,bench_latency_cycles,144
+fdeq_lane_sixmacro,bench_samples_per_cycle,1.5
+fdeq_lane_sixmacro,cell_area_um2,6760.28
+fdeq_lane_sixmacro,core_area_um2,11875.4
+fdeq_lane_sixmacro,die_area_um2,12620.7
+fdeq_lane_sixmacro,excepted_endpoints,0
+fdeq_lane_sixmacro,exceptions,2
+fdeq_lane_sixmacro,hold_slack_ns,0.009583
+fdeq_lane_sixmacro,latency_spread_cycles,0
+fdeq_lane_sixmacro,period_ns,0.88889
+fdeq_lane_sixmacro,power_mw,71.563
+fdeq_lane_sixmacro,setup_slack_ns,0.034294
+fdeq_lane_sixmacro,synth_cells,38198
+fdeq_lane_sixmacro,timed_endpoints,34696
+fdeq_lane_sixmacro,wire_length_um,191325
