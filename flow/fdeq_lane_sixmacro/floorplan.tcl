@@ -292,12 +292,6 @@ foreach bterm [$block getBTerms] {
 }
 
 # Cut the rows around the macros and place the taps
-#
-# Over an upper bank the first row would start 2.03 um above the macro, and the
-# power grid leaves that row's lower rail without a via up to the straps, so
-# the rows keep 2.1 um clear of a macro above and below. Over a coefficient
-# macro the first row starts 2.22 um above it either way.
-set row_halo_y 2.1
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $row_halo_y -row_min_width $min_row_segment
 

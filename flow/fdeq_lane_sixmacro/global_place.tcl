@@ -104,6 +104,12 @@ set spare_config_groups [spare_config_groups_placed $spare_config_unit $spare_co
 # attempt 2). Where the column's pin side lies within the move limit, the
 # group stands there; elsewhere it takes the nearest free place, as in the
 # grades.
+#
+# A group on the top macro of a column may instead stand in the corridor above
+# it, whichever is nearer. Register group 4 1 falls 1 um below the top of the
+# upper west bank; on the pin side, 6.2 um east, it left the corridor's north
+# edge over that column 25.08 um from the nearest register group, over the
+# reach of 25 um (run r22, attempt 2), and the corridor is 3.1 um above it.
 rename spare_grid_point spare_grid_point_uniform
 proc spare_grid_point {kind column row} {
   lassign [spare_grid_point_uniform $kind $column $row] x y
@@ -140,6 +146,29 @@ proc spare_grid_point {kind column row} {
       continue
     }
     set pin_side [expr {$pin_side == $high ? ceil($pin_side) : floor($pin_side)}]
+
+    # Find the first row above the column's top macro, if no macro stands on this one
+    set corridor_y ""
+    set top 1
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[[$other getMaster] isBlock] && [$other_box yMin] > [$box yMax]
+          && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} {
+        set top 0
+      }
+    }
+    if {$top} {
+      set corridor_y [expr {[$box yMax] + [dbu $::row_halo_y] + [dbu $::row_height] / 2}]
+      if {$corridor_y > [[$block getCoreArea] yMax]} {
+        set corridor_y ""
+      }
+    }
+    if {$corridor_y ne "" && abs($corridor_y - $y) < abs($pin_side - $x)
+        && abs($corridor_y - $y) <= [dbu $::spare_most_shift]} {
+      puts [format "spares: register group %d %d stands in the corridor over %s, %.2f um from its grid point" \
+        $column $row [$inst getName] [microns [expr {abs($corridor_y - $y)}]]]
+      return [list $x [expr {round($corridor_y)}]]
+    }
     if {abs($pin_side - $x) <= [dbu $::spare_most_shift]} {
       puts [format "spares: register group %d %d stands on the pin side of %s, %.2f um from its grid point" \
         $column $row [$inst getName] [microns [expr {abs($pin_side - $x)}]]]

@@ -60,6 +60,12 @@ set west_band_units {u_framer u_fwd_fft u_cfg_axi u_cfg_core}
 set east_band_units {u_inv_fft u_out_select u_iq_matrix}
 
 set macro_halo 2.0
+
+# Over an upper bank the first row would start 2.03 um above the macro, and the
+# power grid leaves that row's lower rail without a via up to the straps, so
+# the rows keep 2.1 um clear of a macro above and below. Over a coefficient
+# macro the first row starts 2.22 um above it either way.
+set row_halo_y 2.1
 set weight_half_width 24.0
 set column_channel 20.0
 set hold_buffer_depth 4.0
