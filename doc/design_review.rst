@@ -22,6 +22,10 @@ derivative of release 1.5 at N = 128, which was then set aside. DR-30 to
 DR-36 come from a check of the plan of the compact derivative,
 ``fdeq_lane_compact``, against the requirements, the plan, the built base,
 its flow settings and its own checks. Runs r20 and r21 record their cover.
+DR-37 to DR-42 come from a check of the plan of the six-macro derivative,
+``fdeq_lane_sixmacro``, against the requirements, the released coefficient
+store, the compact's floorplan scripts, the floorplan check and CI. Runs r22
+and r23 record their cover.
 
 .. list-table::
    :header-rows: 1
@@ -496,3 +500,86 @@ its flow settings and its own checks. Runs r20 and r21 record their cover.
        ``design-reuse-check``, and the derivative's ``place-ci``, ``eq``,
        ``early``, ``check-floorplan`` and ``check-spares-placed`` steps in
        CI; the CI time of the release commit in run r21.
+   * - DR-37
+     - The merged coefficient macros alias the pages. A write address of
+       {write page, bin} on six bits keeps ``wr_bin[5:0]``, so a write of
+       COEF_A[40] to shadow page 0 lands on word 40 of ``u_coef_hi``, which
+       is live A[40] of page 1, and the shadow page never gets it. A read at
+       {block page, word} with the ``block_page`` register weights word 0 of
+       the first block after a swap, or after a core reset with page 1
+       active, from the old page, because ``block_page`` takes the new page
+       only at the end of the ``rd_first`` cycle.
+     - serious
+     - The macro is chosen by ``wr_bin[SLOT_BITS]``, the write address is
+       ``{wr_page, wr_bin[SLOT_BITS-1:0]}``, and the read address is
+       ``{read_page, rd_word[SLOT_BITS-1:0]}`` with the base's
+       ``read_page``, which is ``page_next`` in the ``rd_first`` cycle.
+     - ``+test=swap``, ``+test=core_reset`` and ``+test=pairing`` of the
+       fixed testbench on the derivative's RTL, and ``check-rtl-compare``,
+       which compares every output port of the 12 runs cycle by cycle with
+       the compact's RTL, with its self-test, which must fail on a store that
+       reads at ``block_page`` in the ``rd_first`` cycle.
+   * - DR-38
+     - CI takes 771 s (run r21) and already runs coverage and mutants once.
+       A second coverage and mutants step for the derivative (the mutants
+       check alone took 672 s in run r09) and six layout and pin steps bring
+       it to about 20 to 25 minutes or more, over its aim of 20.
+     - serious
+     - CI runs the derivative's lock, design and bench checks and its
+       placement, equivalence, early sign-off, floorplan, spare and pin
+       steps. Its coverage, mutants and ``check-rtl-compare`` run in ``make
+       signoff GRADE=sixmacro``.
+     - The CI time of the release commit in run r23: 32 steps, 32 passed,
+       in 1,920 s with the release run beside it.
+   * - DR-39
+     - The plan stood every macro against the south core edge, which the
+       upper bank of a stacked pair cannot do. The floorplan check of every
+       level fails a macro flush with neither core edge, requires the coefficient
+       macros to alternate north and south and requires eight macros, so the
+       derivative's check fails at its first run. Loosening those rules
+       would drop them from the released levels' checks.
+     - serious
+     - The lower macro of each column is flush with the south edge and the
+       upper bank stands on it, two halos above. Each level's settings list
+       its macro slots (``macro_slots``), the floorplan check reads them, and
+       the grades and the compact keep their eight slots and their rules.
+     - The floorplan check reading each level's macro slots, on the
+       derivative's placement in CI, and its self-test, which fails on a
+       macro moved 5 um off its column. The check as released in 1.5 fails
+       the derivative's placement (run r22). The checks of the grades and the
+       compact pass on their eight slots.
+   * - DR-40
+     - The plan counted each merged macro at 6.0 mW, since it does the work
+       of two. The base reads only the block's page, so an active base macro
+       is already read in every cycle of the read window, and a merged macro
+       adds only the shadow page's writes.
+     - minor
+     - The specification's 3.0 mW for each 64x64 macro applies unchanged in
+       the locked limits, 14 mW for the six macros.
+     - The derivative's sign-off drop with 14 mW of macros: 1.28% on VDD
+       and 1.23% on VSS, whose worst spots lie at reorder banks 0 and 1, not
+       at the coefficient macros (run r23).
+   * - DR-41
+     - The top accepts N of 32, 64 and 128, and at N = 32 both pages fit in
+       one macro, but an assertion of N = 64 stops the derivative's trial
+       synthesis at N = 32.
+     - minor
+     - The store accepts N up to 64, addresses with ``SLOT_BITS`` and stops
+       elaboration above 64.
+     - The derivative's trial synthesis at N = 32 (32,190 cells, run r22),
+       and ``make synth-trials GRADE=sixmacro``, which fails unless N = 128
+       stops at elaboration with the store's message.
+   * - DR-42
+     - The plan asked for 560 um² of band units in the corridor, which is
+       band area and not cell area, and would fill its roughly 605 um² of
+       rows to 93%. It gave the coefficient column's corridor as 16.9 um,
+       where the macro's south halo falls outside the core and leaves about
+       18.6 um of rows.
+     - minor
+     - About 400 to 480 um² of cells go to the corridor at the bands' fill.
+       The floorplan counts the corridor over each side's columns to the band
+       beside it, and the plan takes the corridor's depth from the floorplan
+       (18.85 um and 69 rows over a coefficient column, run r22).
+     - The band fill at the floorplan (77.7% in both bands) and the cells
+       in the corridor after placement, 432.5 um² or 66.4% of its rows (run
+       r22, attempt 3, ``make maps``).

@@ -588,3 +588,102 @@ The view summary (``build/fdeq_lane_compact/reports/views.txt``) reads the
 above. The views name the cell ``fdeq_lane``, as those of the grades do. Do
 not mix the views of the derivative with those of a grade, and rename the
 cell of one kind in all its views if your top holds both kinds of lane.
+
+
+The derivative fdeq_lane_sixmacro
+=================================
+
+``fdeq_lane_sixmacro`` (release 1.6) is the lane of release 1.4 with both
+coefficient pages of a bin half in one ``fakeregfile_64x64``, so it holds six
+SRAM macros in place of eight, in a die of 247.32 x 51.03 um. It is 15.98 um
+shorter than the compact's 263.304 um and 58.86 um shorter than the grades'
+306.18 um, and each lane takes 6.1% less area than a compact lane and 19.2%
+less than a grade's. The plan (Derivative fdeq_lane_sixmacro) gives its
+coefficient store, its floorplan and why it has this length.
+
+A lane of this kind drops into the same stack as the other levels. Its height,
+its pins (edge, layer, order and height, as in Pins above), its port budgets,
+its clocks and modes and its latency of 144 cycles are those of the compact,
+and so is the function of release 1.4 with the bring-up order of Functional
+change 1. The floorplan places 161 pins on the west edge at 0.301 um and 58
+on the east edge at 0.845 um, as in the compact (run r22). Only the east edge, with the output pins, lies 15.98 um closer
+to the west edge than in the compact. A check of the derivative's own compares
+each signal pin of its layout with the compact's, so that a pin that moves in
+a later build fails it.
+
+The derivative has 30 M9 straps for each net, in place of 32, at the same
+pitch of 8.0 um. Its ``VDD`` straps are centred at x = 9.660 um to 241.660 um
+and its ``VSS`` straps at x = 5.660 um to 237.660 um (run r22, attempt 1), the
+positions of the interface document (The derivative fdeq_lane_sixmacro). Each
+lies 0.008 um east of the strap of the same net and index in the compact, and
+the compact's two easternmost straps of each net have no counterpart. The
+module's grid must therefore feed the derivative's own straps, which its LEF
+gives, and a grid drawn for the compact or for the grades must not be reused
+over these lanes. In a column of derivative lanes the straps line up from lane
+to lane, in R0 or MX.
+
+The derivative's grid starts as the compact's, with the M6 and M7 straps of
+the 1.25 GHz grade over its register files. Its IR analysis counts 3.0 mW for
+each of its two 64x64 macros and 2.0 mW for each of its four 32x46 macros,
+14 mW in place of 20, because a merged macro is read as often as an active
+coefficient macro of the other levels and adds only the shadow page's writes.
+Sign-off feeds the lane at the middle of each of its straps. The lane's
+static drop is 8.98 mV (1.28%) on ``VDD`` and 8.59 mV (1.23%) on ``VSS``, both
+at reorder banks, which leaves 0.72 points of the 2% budget to the module's
+grid above the lane's straps (run r23). ``make
+report-straps GRADE=sixmacro`` gives the current at each feed point after its
+sign-off.
+
+The derivative carries 600 spare cells, 72 logic and 24 register groups. Five
+of its spare flops are on ``clk_cfg`` and 43 on ``clk_core``, so chain 0 holds
+92 ``clk_cfg`` flops (run r22, attempt 3). The chain order file of its build
+(``build/fdeq_lane_sixmacro/reports/scan_chains_cts.txt``) gives the order
+that your test patterns need.
+
+Build and hand-off
+------------------
+
+``make signoff GRADE=sixmacro`` builds the derivative from a clean checkout
+into ``build/fdeq_lane_sixmacro`` and signs it off with its own checks and its
+rehearsal. Its sign-off includes the testbench's coverage and mutants on the
+derivative's RTL, and ``check-rtl-compare``, which runs the 12 testbench runs
+on the derivative's RTL and on the compact's and compares every output port
+cycle by cycle. ``make handoff GRADE=sixmacro`` then writes its views into
+``build/fdeq_lane_sixmacro/handoff/``. The derivative carries functional
+change 1 from its RTL, so these views come from its own final layout, and no
+base is named beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - File
+   * - GDS
+     - ``fdeq_lane.gds``, with the six SRAM macros as empty cells
+   * - LEF
+     - ``fdeq_lane.lef``, with the 247.32 x 51.03 um outline and the
+       derivative's 30 M9 supply pins a net
+   * - Liberty
+     - ``fdeq_lane_ss.lib`` and ``fdeq_lane_ff.lib``, at SS and at FF, each
+       written in a session with its corner alone
+   * - Netlist
+     - ``fdeq_lane.v``
+   * - SPEF
+     - ``fdeq_lane.spef``
+   * - SDC
+     - ``fdeq_lane.func.sdc`` and ``fdeq_lane.shift.sdc``
+
+The view summary (``build/fdeq_lane_sixmacro/reports/views.txt``) reads the
+247.32 um outline from the LEF and the port values against the budgets above.
+The views name the cell ``fdeq_lane``, as those of the other levels do. Do not
+mix the views of this derivative with those of the compact or of a grade, and
+rename the cell of each kind in all its views if your top holds more than one
+kind of lane.
+
+CI runs the derivative's lock, design and bench checks on every landing,
+besides its placement, equivalence, early sign-off, floorplan, spare and pin
+steps. Its coverage, its mutants and ``check-rtl-compare`` run only in ``make
+signoff GRADE=sixmacro``, so a CI pass alone does not show that the
+derivative's ports behave as the compact's. Take its views from a build whose
+``make signoff`` has passed.

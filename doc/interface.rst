@@ -774,3 +774,61 @@ the limit of 184, and the throughput is 1.5 samples per cycle. The function is
 that of release 1.4, so the matrix is zero after a reset of both domains
 (Changes in release 1.4), and every rule of this document holds for the
 derivative. ID reads 0x4644_5131, as in both grades.
+
+
+The derivative fdeq_lane_sixmacro
+=================================
+
+``fdeq_lane_sixmacro`` (release 1.6) is the lane of release 1.4 with both
+coefficient pages of a bin half in one macro, in an outline shorter than the
+compact's. The module sees it differently only in its outline and in the
+number and positions of its supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Item
+     - ``fdeq_lane``
+     - ``fdeq_lane_compact``
+     - ``fdeq_lane_sixmacro``
+   * - Die
+     - 306.18 x 51.03 um
+     - 263.304 x 51.03 um
+     - 247.32 x 51.03 um
+   * - Die area
+     - 15,624.4 um²
+     - 13,436.4 um²
+     - 12,620.7 um²
+   * - M9 supply straps
+     - 38 for each net
+     - 32 for each net
+     - 30 for each net
+   * - Centres of the ``VDD`` straps
+     - x = 7.090 + 8k um, k = 0 to 37
+     - x = 9.652 + 8k um, k = 0 to 31
+     - x = 9.660 + 8k um, k = 0 to 29
+   * - Centres of the ``VSS`` straps
+     - x = 3.090 + 8k um, k = 0 to 37
+     - x = 5.652 + 8k um, k = 0 to 31
+     - x = 5.660 + 8k um, k = 0 to 29
+
+The supply pins of the derivative are its M9 straps, 2.0 um wide, which run
+north to south across the core, from y = 1.071 um to 49.959 um for ``VDD``
+and from y = 0.830 um to 49.959 um for ``VSS``. Each net has a strap every
+8.0 um, and the two nets alternate every 4.0 um, from a ``VSS`` strap at
+x = 5.660 um to a ``VDD`` strap at x = 241.660 um (run r22, attempt 1). Sign-off
+feeds each strap at its middle, from the points in
+``signoff/fdeq_lane_sixmacro.supply.toml``.
+
+Everything else at the boundary is that of ``fdeq_lane_compact``, and so of
+``fdeq_lane``: the ports, the pins with their edges, order, layers and
+heights, the port budgets, the register map, the clocks and the modes. The
+latency is 144 ``clk_core`` cycles, within the limit of 184, and the
+throughput is 1.5 samples per cycle. The function is that of release 1.4, so
+the matrix is zero after a reset of both domains (Changes in release 1.4).
+The page swap, the shadow page and every case of Requests that meet hold as
+written above, since only the store's addressing inside the lane differs.
+After power-on both coefficient pages hold unknown values, as in the other
+levels. ID reads 0x4644_5131, as in every level, and firmware written for
+the compact runs on this lane unchanged.

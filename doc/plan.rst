@@ -1550,3 +1550,537 @@ Compared with the base
 The SLVT aim comes from the denser slice. Without it the flow ended at
 +16.3 ps of setup at SS (run r20, attempt 1). With it the flow ends at
 +30.1 ps with 16 SLVT cells, 0.04% of the cells (run r20, attempt 3).
+
+
+Derivative fdeq_lane_sixmacro (release 1.6)
+===========================================
+
+At N = 64 a coefficient page holds 32 words in each bin half, so each
+64x64 coefficient macro of the base and the compact uses only half of its
+words. Release 1.6 adds a derivative, ``fdeq_lane_sixmacro``, that puts both
+pages of a bin half into one ``fakeregfile_64x64``, which it then fills
+exactly. The lane carries six macros, two coefficient macros and the four
+reorder banks, with 876.7 um² of macro area in place of 1,344.9 um², and the
+freed area is given back as a shorter outline. The read data no longer passes
+the page select multiplexer. The cost is the depth headroom for N = 128, which
+the derivative gives up. The product stays at N = 64, because N = 128 breaks
+the latency budget (Derivative fdeq_lane_compact, Transform size).
+
+Everything that the module sees is that of ``fdeq_lane_compact`` except the
+length: the function of release 1.4, ``clk_core`` at 1.125 GHz, the ports, the
+port budgets, the clocks and modes, the pins with their edges, layers, order
+and heights, the register map, the signal and supply layers, the IR budget,
+the SLVT cap, the throughput, the latency and the depth of the weighting
+slice. The die is 247.32 um long, so a column of these lanes is 15.98 um
+narrower than a column of compact lanes. The grades and the compact stay as
+released. In this section the compact is ``fdeq_lane_compact`` as released
+in 1.5 (run r21), and the rest of this plan, its section on the compact
+included, holds for the derivative wherever this section does not say
+otherwise.
+
+The level is ``fdeq_lane_sixmacro``, and its top module is ``fdeq_lane``.
+Its RTL is the compact's with one unit replaced. The coefficient store is
+``sixmacro/rtl/coef_store.v``, a file of the derivative's own, so
+``rtl/coef_store.v`` and every released level are built as before. The
+design description ``designs/fdeq_lane_sixmacro.json`` names this RTL and the
+fixed testbench of release 1.4. The layout settings are in
+``flow/fdeq_lane_sixmacro/``, where ``setup.tcl``, ``floorplan.tcl`` and
+``global_place.tcl`` are the derivative's own and the other stages are the
+base's. ``make signoff GRADE=sixmacro`` builds it into
+``build/fdeq_lane_sixmacro`` and signs it off with
+``signoff/fdeq_lane_sixmacro.toml``, which includes the locked limits in
+``signoff/fdeq_lane_sixmacro.limits.toml``. Clock, mode, reset, port and scan
+names are those of the base.
+
+Run r22 holds the derivative's layouts. Its attempt 1 is the first placement
+of the derivative, and the floorplan figures below come from it.
+
+Coefficient store
+-----------------
+
+The store keeps the ports, the stages and the cycle timing of the base's
+store. Each macro holds one bin half, and the page is the top address bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Instance (``fakeregfile_64x64``)
+     - Bins
+     - Page 0
+     - Page 1
+   * - ``u_coef_store.u_coef_lo``
+     - j = 0 to 31
+     - bin j at address j
+     - bin j at address 32 + j
+   * - ``u_coef_store.u_coef_hi``
+     - 32 + j, j = 0 to 31
+     - bin 32 + j at address j
+     - bin 32 + j at address 32 + j
+
+Every word has the layout of the base's words. The write masks of the RTL
+give each register its own bits, so writing A leaves B in place and writing
+B leaves A in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Bits
+     - Content
+     - Written by
+   * - 25:0
+     - A pair, A.re in 12:0 and A.im in 25:13
+     - COEF_A[k]
+   * - 51:26
+     - B pair, B.re in 38:26 and B.im in 51:39
+     - COEF_B[k]
+   * - 63:52
+     - zero
+     - every coefficient write
+
+A write of COEF_A[k] or COEF_B[k] goes to the macro that ``wr_bin[SLOT_BITS]``
+chooses, ``u_coef_lo`` for k below N/2 and ``u_coef_hi`` for the rest, as the
+base chooses between its lo and hi macros. The write address is
+``{wr_page, wr_bin[SLOT_BITS-1:0]}``, so a write lands in its own page's half
+of the macro and never on a word of the other page.
+
+Both macros are read at ``{read_page, rd_word[SLOT_BITS-1:0]}``, with the
+read enable ``read_active`` for the 32 cycles of a block's reads.
+``read_page`` is the base's own signal. It is ``page_next`` in the
+``rd_first`` cycle and ``block_page`` after it, because ``block_page`` takes
+the new page only at the end of that cycle. The first word of a block after a
+swap or a core reset is therefore read from the block's page, like the rest
+(DR-37). The read data goes straight to the clock-gated stage 3 registers,
+which order each pair as {re, im}. Stage 3 no longer chooses a page. The
+weighting slice keeps its six stages and its schedule, and the latency stays
+144 cycles.
+
+A coefficient write and a block's read can reach one macro in the same cycle
+through its two ports. They address words of different pages, because writes
+go to the shadow page, which no block reads, so the interface's rules for
+requests that meet hold unchanged.
+
+Transform size
+--------------
+
+Both pages of a bin half fit in one 64-word macro only while N/2 is 32 or
+less. The store accepts N up to 64 and addresses with ``SLOT_BITS``, so N = 32
+stays legal for trial synthesis, with each page in 16 words and the upper 32
+words of each macro unused (DR-41). Above 64 the store stops elaboration with
+an error that names N. N = 128 is therefore not a legal size of this level.
+
+Macro power
+-----------
+
+The base reads only the block's page, so each of its two active coefficient
+macros is read in every cycle of the read window, and the two shadow macros
+take only writes. A merged macro is read at exactly that rate and adds only
+the shadow page's writes. The specification's figures therefore apply
+unchanged, 3.0 mW for each 64x64 macro and 2.0 mW for each 32x46 macro, and
+the locked limits hold them (DR-40). The six macros count 14 mW in the IR
+analysis, against 20 mW for the eight of the compact.
+
+Outline
+-------
+
+The die keeps the height of 51.03 um and the core its 48.87 um, because the
+stack pitch is fixed. The length is what the compact's 60% starting
+utilization gives for the base's first-synthesis areas less the two
+coefficient macros that the derivative no longer carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Figure
+     - Value
+   * - Cells, scan flip-flop swap and macros of the base's first synthesis
+     - 7,592.7 um²
+   * - Less two 64x64 macros of 8.36 x 28.0 um
+     - 7,592.7 - 468.2 = 7,124.5 um²
+   * - Core area, their sum / 0.60
+     - 11,874.2 um²
+   * - Core length at 48.87 um
+     - 242.98 um
+   * - Core length rounded up to whole sites of 0.054 um
+     - 4,500 sites, 243.00 um
+   * - Die length with margins of 2.16 um (80 sites)
+     - 4,580 sites, 247.32 um
+   * - Die
+     - 247.32 x 51.03 um (12,620.7 um², about 4.8:1)
+   * - Core
+     - 243.00 x 48.87 um (11,875.4 um², 181 rows)
+   * - Utilization at the floorplan with the derivative's own netlist, taps
+       included (run r22, attempt 1)
+     - 60.8%
+
+The die is 6.1% smaller than the compact's 13,436.4 um² and 19.2% smaller
+than the base's 15,624.4 um². The length is an explicit setting of the
+level, 4,580 sites in its ``setup.tcl``, and the locked limits hold the die
+area to 12,620.7 um². The derivative's own netlist (5,680.5 um² of cells,
+608.4 um² for the scan flip-flops and 876.7 um² of macros) asks for 4,606
+sites, 26 from the set length, so the floorplan stage gives no warning (run
+r22, attempt 1).
+
+Bands and macro columns
+-----------------------
+
+The three bands keep their units and their data-flow order. The four
+reorder banks stand in the two inner columns beside the weighting strip,
+stacked in pairs, so that the mirror-pair read steering reaches all four
+within the strip's width. The two coefficient macros stand alone in the outer
+columns. In every column the lower macro is flush with the south core edge,
+on the first M4 track at y = 1.104 um, and the upper bank stands on the lower
+one at y = 21.936 um, two halos (4 um) above it, rounded up to the M4 track.
+West columns are mirrored and east columns are in R0, so every macro's pins
+face the strip as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 18 20
+
+   * - Column
+     - Macros, from south
+     - Pin edge, compact
+     - Pin edge, derivative
+     - Corridor above
+   * - west outer
+     - ``u_coef_lo``
+     - x = 71.010 um
+     - x = 65.286 um
+     - 18.85 um, 69 rows
+   * - west inner
+     - ``u_bank0``, ``u_bank2``
+     - x = 99.414 um
+     - x = 91.368 um
+     - 9.21 um, 34 rows
+   * - east inner
+     - ``u_bank1``, ``u_bank3``
+     - x = 147.366 um
+     - x = 139.320 um
+     - 9.21 um, 34 rows
+   * - east outer
+     - ``u_coef_hi``
+     - x = 175.770 um
+     - x = 165.402 um
+     - 18.85 um, 69 rows
+
+The rows above the columns form a corridor along the north edge, from the
+west band to the east band. Its depth over a column runs from the top of the
+upper macro's halo to the north core edge. The coefficient macro's south halo
+falls outside the core, so a coefficient column leaves 18.85 um, which holds
+69 whole rows, and a bank column leaves 9.21 um (run r22, attempt 1). Over
+a bank pair the first row would start 2.03 um above the upper bank, where the
+power grid gives its lower rail no via up to the straps, so the rows keep
+2.1 um clear of a macro above and below, and 33 rows stand over a bank pair.
+Over a coefficient macro the first row starts 2.22 um above it either way. The floorplan log gives the corridor over each column's width
+with its halos, 232.9 um² over a coefficient column and 92.9 um² over a bank
+column, 325.8 um² a side.
+
+Each column takes its own macro's width, so the bank columns are 6.08 um wide
+in place of 8.36 um, and the channels of 20 um and the weighting strip of
+48 um keep their width for the reasons given for the compact. The macro block,
+outer halos included, is 120.88 um wide (60.44 um a side) against 125.44 um,
+a saving of 4.56 um. Its columns, halos and hold-buffer strips block about
+2,100 um² of the core, against about 3,200 um² in the compact, where every
+column spans the core's height. The shortest row segment is 15.93 um, and
+the tap step keeps all 699 segments (run r22, attempt 1).
+
+The floorplan measures each band's own units in the netlist that it reads,
+with the scan flip-flops counted, and counts the corridor over each side's
+columns to the band that it adjoins. It then splits the length beside the
+macro block so that both bands hold their units at the same fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 18 18 16
+
+   * - Band
+     - Length, compact
+     - Length, derivative
+     - Corridor counted
+     - Own units
+     - Fill
+   * - west
+     - 58.51 um
+     - 52.72 um
+     - 325.8 um²
+     - 2,255.1 um²
+     - 77.7%
+   * - east
+     - 75.03 um
+     - 69.40 um
+     - 325.8 um²
+     - 2,888.7 um²
+     - 77.7%
+
+The units of the middle band hold 1,145.1 um², and the middle of the
+weighting strip stands at x = 115.344 um, 8.32 um west of the core's centre
+(run r22, attempt 1). Together the bands are 11.42 um shorter than the
+compact's, which is 558.1 um² of rows. At the bands' fill, about 435 um² of
+their cells, or of the channel cells that they displace, must therefore stand
+in the corridor, which they fill to about 67% of its 651.6 um² (DR-42). The
+corridor is not fenced. Timing-driven placement can also use it for the
+long-axis registers of the known risks (block phase, bin index, page) and
+their clones, between the bands.
+
+Pins
+----
+
+The pins are placed as in the compact. The floorplan places 161 pins on the
+west edge at 0.301 um and 58 on the east edge at 0.845 um, as in the compact
+(run r22, attempt 1). Every signal pin must keep the name, layer, edge, height
+and width that it has in the compact. A check of the derivative's own compares
+every signal pin of its layout with the compact's, and it must fail once on a
+layout with one pin moved.
+
+Placement density
+-----------------
+
+The global placement density is derived from the level's outline at the start
+of global placement, not set. The movable cells' area over the rows left
+beside the macros, halos and hold-buffer strips, taps taken out, is the least
+density at which the placer can run. The level adds the margin of the
+compact, whose density stood 0.106 above its least density of 0.644 (run r20),
+and rounds up to a hundredth. The margin is 0.10 in ``setup.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure (run r22, attempt 1)
+     - Value
+   * - Movable cells at global placement
+     - 6,288.9 um²
+   * - Free rows
+     - 9,774.6 um²
+   * - Least density
+     - 0.643
+   * - Global placement density, 0.643 + 0.10 rounded up
+     - 0.75
+
+The strips beside the east pins take the global density. The matrix strip
+along the east edge is 16.2 um wide for its 3,841 cells (594.1 um²), and the
+output select strip west of it is 17.7 um wide for 3,205 cells (647.7 um²).
+Both units fill slightly more than 0.75 of their strips, and the placer
+raises the target to 0.76 in both on its own. Outside the strips, global
+placement ends with 5,120.5 um² of cells on 8,136.3 um² of free area, after
+its timing-driven repairs added 73.5 um² (run r22, attempt 1).
+
+The maps of the placed layout (``make maps GRADE=sixmacro``) give the
+density in 10 um bins and the global router's congestion, and the cells in
+the corridor by unit. In run r22, attempt 3, the corridors hold 432.5 um² of
+cells, 66.4% of their rows, mostly forward transform cells in the west and
+inverse transform cells in the east with buffers and clones, and global
+routing ends with no overflow on any layer before detailed routing starts.
+
+Power grid
+----------
+
+The derivative starts from the compact's grid, with the base's layers, widths
+and pitches (Floorplan, Power grid) and the M6 and M7 straps of the 1.25 GHz
+grade over every macro and its halo (M6 straps of 0.16 um at a pitch of
+1.08 um, M7 straps of 0.288 um at a pitch of 2.0 um), from its own
+``setup.tcl``. The M9 straps, which are the lane's supply pins, are centred
+on the core at a pitch of 8.0 um for each net. The core of 243.00 um holds 30
+straps a net, against 32 in the compact and 38 in the base. They alternate
+every 4.0 um from a ``VSS`` strap at x = 5.66 um to a ``VDD`` strap at
+x = 241.66 um (run r22, attempt 1).
+
+Sign-off feeds each rail at the middle of each M9 strap. ``make supply-sources
+GRADE=sixmacro`` writes ``signoff/fdeq_lane_sixmacro.supply.toml`` from the
+floorplan's strap report, 30 points a net, at y = 25.515 um for ``VDD`` and
+25.395 um for ``VSS``. Sign-off's rebuilt check compares the committed file
+with the copy that the build writes from its own straps.
+
+The IR map is read first with the compact's grid, in the derivative's
+sign-off, with the workload's activity and each register file at its Liberty
+power plus the specified figure. The compact's worst drop sat beside a
+reorder bank (run r21), and the derivative stacks the banks in pairs, so the
+map is read at the bank columns and at the coefficient macros. Strap widths
+and pitches change only where that map shows the need, with the signal
+routing's share of M5 to M7 in mind. ``make report-straps GRADE=sixmacro``
+gives the current at each feed point.
+
+With the compact's grid, sign-off's drop is 8.98 mV (1.28%) on ``VDD`` at
+reorder bank 0 and 8.59 mV (1.23%) on ``VSS`` at reorder bank 1 (run r22,
+attempt 1). That leaves 0.72 points of the budget, with the worst spots at the
+banks, whose grid and current the derivative does not change, so the straps
+stay as in the compact.
+
+Spare cells
+-----------
+
+The derivative carries spare cells on the base's grid rule, a logic group
+every 10 um and a register group every 20 um of core length, rounded to whole
+groups, with the base's groups. The core of 243.00 um therefore holds fewer
+columns than the compact's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 26 14 26
+
+   * - Group
+     - Grid
+     - Spacing
+     - Groups
+     - Cells
+   * - logic
+     - 24 columns by 3 rows
+     - 10.13 by 16.29 um
+     - 72
+     - 432
+   * - register
+     - 12 columns by 2 rows
+     - 20.25 by 24.44 um
+     - 24
+     - 168
+
+The 600 spare cells cover 79.4 um² (run r22, attempt 1). The reach limits of
+14 um to a logic group and 25 um to a register group, the move of at most
+13 um off a keep-out and the pin-side rule are the compact's. A register
+group on the top macro of a column stands in the corridor above it instead
+when that is nearer than the pin side. On the pin side of the upper west
+bank, 6.24 um east of its grid point, group 4 1 left the north edge of the
+corridor over that bank 25.08 um from a register group (run r22, attempt 2).
+In the corridor, 3.24 um north of its grid point, it brings the register
+reach to 23.46 um (attempt 3). 13 groups move off a keep-out or a tap, and
+four register groups stand on a column's pin side, 0.41 to 6.24 um from
+their grid points.
+
+The register groups whose second flop takes ``clk_cfg`` are chosen after
+global placement, as in the compact, from the cells of the register grid that
+hold at least 8 of the 87 ``cfg_axi`` registers. In run r22, attempt 3, five
+cells qualify, with 18, 23, 19, 13 and 10 registers, and one holds 4. The
+derivative then has 5 spare flops on ``clk_cfg`` and 43 on ``clk_core``, and
+chain 0 holds 92 flops.
+
+The metal-only change stage, its rehearsal and its frozen sign-off are those
+of the grades, with the derivative's own change list and configuration.
+``make check-spares GRADE=sixmacro`` holds the spares to the derivative's own
+grids, counts the spare flops by clock and holds each ``clk_cfg`` spare flop
+within 25 um of a ``clk_cfg`` register.
+
+Floorplan check
+---------------
+
+Each level's ``setup.tcl`` lists its macro slots in ``macro_slots``. A slot
+gives the macro's master and instance, its side, its column, and where it
+stands in the column (flush with a core edge, or on another macro, two halos
+above). The floorplan check reads the slots of the level that it checks and
+fails when a slot matches no macro or several, when a macro fills no slot,
+or when a macro stands in another column or place. The rule that the
+coefficient macros alternate north and south applies where every slot stands
+on a core edge. The grades and the compact keep their eight slots and their
+rules, and the derivative has six (DR-39). The check's self-test must fail
+once on a copy of the layout with a macro moved 5 um off its column, besides
+its pin case.
+
+Clocks, timing and checks
+-------------------------
+
+The clock plan is the compact's. Only ``cfg_axi`` runs on ``clk_cfg``, the
+``clk_cfg`` tree is built to the insertion delay of ``clk_core`` at the
+crossing registers within 30 ps, and the margins of the grades apply: setup
+at SS at least +25 ps and hold at FF at least +5 ps in both modes, with SLVT
+within 28% of cells. The ECO stage moves the cells of paths under 30 ps at SS
+to SLVT, as in the compact.
+
+The derivative runs the locked fixed testbench of release 1.4 unchanged. Its
+RTL differs from the compact's in one unit, so it has its own design and bench
+checks. CI runs its lock, design and bench checks, and its placement,
+equivalence, early sign-off, floorplan, spare and pin steps. Its coverage and
+mutants, and ``check-rtl-compare``, run in ``make signoff GRADE=sixmacro``, so
+that CI stays within its aim (DR-38). ``check-rtl-compare`` runs the 12 runs
+of the testbench on the derivative's RTL and on the compact's, and compares
+every output port cycle by cycle. Its self-test must fail on a copy of the
+store that reads at ``block_page`` in the ``rd_first`` cycle. The release
+record gives the CI time of the release commit.
+
+The derivative must pass sign-off with ``--release``, its own checks, its
+rehearsal and its hand-off views. Both grades, their 1.4 changes and the
+compact rebuild byte for byte from the same commit, which the release run
+shows by their checksums.
+
+In the release run r23 the derivative keeps +36.7 ps of setup at SS and
++10.0 ps of hold at FF in both modes, with no SLVT cell, a stage spread of
+123.2 ps and the ``clk_cfg`` tree 1.0 ps from ``clk_core`` at the crossing
+registers at SS (0.1 ps at FF). The workload draws 71.5 mW at TT, 19.3 mW
+less than the compact, mostly the two register files that it no longer
+carries.
+
+Compared with the compact
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``fdeq_lane_compact``
+     - ``fdeq_lane_sixmacro``
+   * - Function, ports, pins, port budgets, register map
+     - release 1.4, as in the interface document
+     - the same, with each pin at the same edge, layer, order and height
+   * - Clocks, modes, latency, throughput, weighting slice
+     - 1.125 GHz, 144 cycles, 1.5 samples per cycle, 6 stages
+     - the same
+   * - Coefficient store
+     - ``rtl/coef_store.v``, four macros, one for each page and bin half,
+       page select at stage 3
+     - ``sixmacro/rtl/coef_store.v``, two macros, one for each bin half,
+       with the page as the top address bit and no page select
+   * - Macros
+     - eight, 1,344.9 um²
+     - six, 876.7 um²
+   * - Transform size
+     - 64, with 32 and 128 legal for trial synthesis
+     - 64, with 32 legal for trial synthesis, elaboration stopped above 64
+   * - Macro power in the IR analysis
+     - 20 mW
+     - 14 mW
+   * - Outline
+     - 4,876 sites, die 263.304 x 51.03 um (13,436.4 um²)
+     - 4,580 sites, die 247.32 x 51.03 um (12,620.7 um²)
+   * - Macro columns
+     - a coefficient macro and a bank in each column, flush with opposite
+       core edges, all columns 8.36 um wide
+     - a coefficient macro alone in each outer column, two stacked banks in
+       each inner column, each column its own width, a corridor above
+   * - Macro block
+     - 125.44 um, pin edges from x = 71.010 to 175.770 um
+     - 120.88 um, pin edges from x = 65.286 to 165.402 um
+   * - West and east bands
+     - 58.51 and 75.03 um, each 78.8% full of its own units
+     - 52.72 and 69.40 um with 325.8 um² of corridor each, each 77.7% full
+       of its own units
+   * - Global placement density
+     - 0.75, set
+     - least density plus 0.10, 0.75 in run r22
+   * - M9 straps
+     - 32 a net
+     - 30 a net
+   * - Grid over the macros
+     - M5 straps with the M6 and M7 straps of the 1.25 GHz grade
+     - the same to start with
+   * - Supply feed points
+     - ``signoff/fdeq_lane_compact.supply.toml``
+     - ``signoff/fdeq_lane_sixmacro.supply.toml``
+   * - Spare cells
+     - 650, logic 26 by 3, register 13 by 2, 3 ``clk_cfg`` flops in run r20
+     - 600, logic 24 by 3, register 12 by 2, 5 ``clk_cfg`` flops in run r22
+   * - Floorplan check
+     - eight slots, coefficient macros alternating north and south
+     - six slots from its ``setup.tcl``, upper banks on the lower ones
+   * - CI
+     - placement, equivalence, early sign-off, floorplan and spare steps,
+       with the design and bench result of functional change 1
+     - its own lock, design and bench checks, and placement, equivalence,
+       early sign-off, floorplan, spare and pin steps
+   * - ``make signoff``
+     - sign-off, own checks and rehearsal
+     - the same, with coverage, mutants and ``check-rtl-compare``
+   * - Build
+     - ``make signoff GRADE=compact``
+     - ``make signoff GRADE=sixmacro``
