@@ -121,16 +121,31 @@ fdeq_lane_metal,timed_endpoints,35176
 fdeq_lane_metal,wire_length_um,224762
 fdeq_lane_sixmacro,bench_latency_cycles,144
 fdeq_lane_sixmacro,bench_samples_per_cycle,1.5
-fdeq_lane_sixmacro,cell_area_um2,6760.28
+fdeq_lane_sixmacro,cell_area_um2,6753.63
 fdeq_lane_sixmacro,core_area_um2,11875.4
 fdeq_lane_sixmacro,die_area_um2,12620.7
 fdeq_lane_sixmacro,excepted_endpoints,0
 fdeq_lane_sixmacro,exceptions,2
-fdeq_lane_sixmacro,hold_slack_ns,0.009583
+fdeq_lane_sixmacro,hold_slack_ns,0.009959
 fdeq_lane_sixmacro,latency_spread_cycles,0
 fdeq_lane_sixmacro,period_ns,0.88889
-fdeq_lane_sixmacro,power_mw,71.563
-fdeq_lane_sixmacro,setup_slack_ns,0.034294
+fdeq_lane_sixmacro,power_mw,71.4762
+fdeq_lane_sixmacro,setup_slack_ns,0.036662
 fdeq_lane_sixmacro,synth_cells,38198
 fdeq_lane_sixmacro,timed_endpoints,34696
-fdeq_lane_sixmacro,wire_length_um,191325
+fdeq_lane_sixmacro,wire_length_um,192198
+fdeq_lane_sixmacro_metal,bench_latency_cycles,144
+fdeq_lane_sixmacro_metal,bench_samples_per_cycle,1.5
+fdeq_lane_sixmacro_metal,cell_area_um2,6753.63
+fdeq_lane_sixmacro_metal,core_area_um2,11875.4
+fdeq_lane_sixmacro_metal,die_area_um2,12620.7
+fdeq_lane_sixmacro_metal,excepted_endpoints,0
+fdeq_lane_sixmacro_metal,exceptions,2
+fdeq_lane_sixmacro_metal,hold_slack_ns,0.009959
+fdeq_lane_sixmacro_metal,latency_spread_cycles,0
+fdeq_lane_sixmacro_metal,period_ns,0.88889
+fdeq_lane_sixmacro_metal,power_mw,71.4768
+fdeq_lane_sixmacro_metal,setup_slack_ns,0.036662
+fdeq_lane_sixmacro_metal,synth_cells,38198
+fdeq_lane_sixmacro_metal,timed_endpoints,34696
+fdeq_lane_sixmacro_metal,wire_length_um,192220
