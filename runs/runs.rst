@@ -378,3 +378,43 @@ placed cell area, macros included, in um2.
      - 0
      - 0
      - 8,475
+   * - r22 derivative fdeq_lane_sixmacro, attempt 1, the compact's rows
+     - sign-off passed; a rail over each upper bank without a via
+     - +35.2 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0
+     - 7,708
+   * - r22 derivative fdeq_lane_sixmacro, attempt 2, rows 2.1 um clear of a macro
+     - sign-off passed; register reach 25.08 um over the limit
+     - +34.3 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 7,694
+   * - r22 derivative fdeq_lane_sixmacro, attempt 3, a register group in the corridor
+     - final stage; reach 23.46 um
+     - +30.1
+     - 0
+     - +10.7
+     - 0
+     - -
+     - 7,688
+   * - r23 release 1.6, derivative fdeq_lane_sixmacro
+     - sign-off and ``--release`` passed, rehearsal passed
+     - +36.7 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 7,688
+   * - r23 release 1.6, compact, grade 1125 and grade 1250 with their rehearsals and functional change 1, rebuilt
+     - every sign-off SIGNOFF PASS, layouts byte for byte as in r21
+     - as in r21
+     - 0
+     - as in r21
+     - 0
+     - 0
+     - as in r21

@@ -8,15 +8,24 @@ the overlap and applies a real 2x2 I/Q matrix, at a constant latency. An
 AXI4-Lite port on `clk_cfg` loads the coefficient pages and the matrix. The
 lane is hardened flat on ASAP7 at 1.125 GHz with eight SRAM macros, in an
 outline that abuts its sister lanes to the north and south: 6:1 in both speed
-grades, 14% shorter in the derivative.
+grades, 14% shorter in the compact derivative and 19% shorter in the
+six-macro derivative.
 
-This is release 1.5 of the lane. It adds the derivative `fdeq_lane_compact`,
-the lane of release 1.4 at 1.125 GHz in a 263.304 x 51.03 um outline, 14% less
-area, for a column of lanes about 43 um narrower. It keeps everything that the
-module sees except the length: function, clocks, ports, pins, port budgets,
-macros, layers, latency and throughput. `make signoff GRADE=compact` and `make
-handoff GRADE=compact` build it into `build/fdeq_lane_compact`. Both speed
-grades stay as released in 1.4.
+This is release 1.6 of the lane. It adds the derivative `fdeq_lane_sixmacro`,
+which holds both coefficient pages of a bin half in one 64x64 macro, so that
+the lane carries six SRAM macros in place of eight, in a 247.32 x 51.03 um
+outline: 6.1% less area than the compact and 19.2% less than the grades. It
+keeps everything that the module sees except the length: function, clocks,
+ports, pins, port budgets, layers, latency and throughput. It gives up the
+macros' depth for N = 128, which the product does not use. `make signoff
+GRADE=sixmacro` and `make handoff GRADE=sixmacro` build it into
+`build/fdeq_lane_sixmacro`. The compact and both speed grades stay as
+released.
+
+Release 1.5 added the derivative `fdeq_lane_compact`, the lane of release 1.4
+at 1.125 GHz in a 263.304 x 51.03 um outline, 14% less area, for a column of
+lanes about 43 um narrower. `make signoff GRADE=compact` and `make handoff
+GRADE=compact` build it into `build/fdeq_lane_compact`.
 
 The speed grades come from one commit and one RTL: `fdeq_lane` at 1.125 GHz and `fdeq_lane_1250` at
 1.25 GHz, in the same outline, pins and port budgets, so that either grade
@@ -58,7 +67,18 @@ and the touched wires marked.
 
 ![The derivative fdeq_lane_compact by unit, west edge on the left](doc/images/fdeq_lane_compact_units.png)
 
-The derivative's picture is drawn the same way from its final DEF of run r21
+![The derivative fdeq_lane_sixmacro by unit, west edge on the left](doc/images/fdeq_lane_sixmacro_units.png)
+
+The six-macro derivative's picture is drawn the same way from its final DEF
+of run r23 (`doc/images/fdeq_lane_sixmacro_units.png`), with its routed wires
+in `doc/images/fdeq_lane_sixmacro_layout.png`. The reorder banks stand in
+pairs in the inner columns, and the coefficient macros alone in the outer
+ones, each flush with the south core edge. The rows above the columns form a
+corridor along the north edge, which the forward transform fills in the west
+and the inverse transform in the east. The maps that judged its placement are
+in the record of run r22.
+
+The compact derivative's picture is drawn the same way from its final DEF of run r21
 (`doc/images/fdeq_lane_compact_units.png`), with its routed wires in
 `doc/images/fdeq_lane_compact_layout.png`. Its macro block stands 8.3 um west
 of the core's centre, so that the west and east bands hold their own units at
@@ -75,10 +95,48 @@ its floorplan are in the record of run r20.
 | 1.3 | 53c83d5 (both layouts and rehearsals; later commits change documents, the feed point report and the DRC seed tools only) | r18 | 750 spare cells in both grades, the metal-only change stage with its frozen sign-off and a rehearsal in each grade, the ECO slack map, the `clk_cfg` chain of the 1.125 GHz grade trimmed toward balance at FF, excess hold buffers taken out |
 | 1.4 | 87a6b73 (both bases, rehearsals and changes; later commits change documents, records, report targets, the hand-off's base note and the CI step runner only) | r19 | Functional change 1: the I/Q matrix resets to zero, made in metal on the 1.3 base layers of both grades from four spare `NOR2x2` cells, with the fixed RTL and testbench as patches, scope proofs, and the changes' own sign-off configurations |
 | 1.5 | 39bdf43 (all three levels; later commits change documents, records, the ECO slack map's levels, the tool table and the search of a level's path only) | r20, r21 | The derivative `fdeq_lane_compact` in a 263.304 x 51.03 um outline: each level's settings folder and outline figures, the macro block placed by the bands' fill, a global density of 0.75, the 1.25 GHz grade's straps over the macros and SLVT aim, 650 spares with the `clk_cfg` groups chosen from placement, generated supply feed points; both grades rebuilt byte for byte |
+| 1.6 | 37b4b9b (all four levels; later commits change documents, records, the tool table and the ECO slack map only) | r22, r23 | The derivative `fdeq_lane_sixmacro`: both coefficient pages of a bin half in one macro (`sixmacro/rtl/coef_store.v`), six macros in a 247.32 x 51.03 um outline, stacked reorder banks with a corridor above the columns, each level's macro slots read by the floorplan check, the pin check against the compact, the RTL port comparison with the compact and the store's own testbench; the compact's placement comment corrected; the grades and the compact rebuilt byte for byte |
 
 Releases 1.0 to 1.3 rebuild from their commits with the same commands.
 
 ## Targets and results
+
+### Release 1.6, the derivative `fdeq_lane_sixmacro`
+
+Run r23 (`runs/r23_release_1_6.rst`) built all four levels from a fresh clone
+of commit 37b4b9b with an empty `build/`, signed each off with its own checks
+and its rehearsal, and released the six-macro derivative with `--release`. Its
+layout is byte for byte that of attempt 3 of run r22
+(`runs/r22_sixmacro_trials.rst`). The compact's figures are those of run r21,
+the base's those of the 1.125 GHz grade in run r19.
+
+| Target | Specification | `fdeq_lane_sixmacro` (r23) | `fdeq_lane_compact` (r21) | `fdeq_lane` (r19) |
+|---|---|---|---|---|
+| Outline | 247.32 x 51.03 um, die area 12,620.3 to 12,621.1 um2 | 247.32 x 51.03 um, 12,620.7 um2, 4.847:1 | 263.304 x 51.03 um, 13,436.4 um2 | 306.18 x 51.03 um, 15,624.4 um2 |
+| Area saving | 6% less than the compact | 815.7 um2 less than the compact (6.1%), 3,003.7 um2 less than the base (19.2%) | 2,188.0 um2 less than the base (14.0%) | |
+| Macros | both coefficient pages of a bin half in one 64x64 macro | six, 876.7 um2; 14 mW in the IR analysis | eight, 1,344.9 um2; 20 mW | eight |
+| Function | release 1.4; every output port as the compact's | the fixed testbench passes on the RTL and in gate simulation; 197,282 cycles of the 12 runs alike at every port with the compact's RTL | passes | passes, made in metal |
+| Sign-off | SIGNOFF PASS and `--release` PASS | SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed, record 17 of 17 | SIGNOFF PASS, 29 passed; `--release` 30 passed | SIGNOFF PASS, 29 passed (1.3 base) |
+| Setup at SS | at least +25 ps, both modes | +36.7 ps | +35.7 ps | +29.8 ps |
+| Hold at FF | at least +5 ps, both modes | +10.0 ps | +9.9 ps | +9.7 ps |
+| Static IR drop | 2% per rail | VDD 1.28%, at reorder bank 0; VSS 1.23%, at reorder bank 1; the compact's grid | VDD 1.28%, VSS 1.28% | VDD 1.76%, VSS 1.53% |
+| SLVT share | at most 28% of cells | none | 16 cells, 0.04% | none |
+| Stage balance | within 20% of the period, 177.8 ps | spread 123.2 ps | 127.1 ps | 120.8 ps |
+| `clk_cfg` tree | within 30 ps of `clk_core` at the crossing registers, at SS and FF | 1.0 ps at SS, 0.1 ps at FF (final stage) | 0.5 ps, 0.0 ps | 13.9 ps, 1.3 ps |
+| Latency, throughput | constant, at most 184 cycles; 1.5 samples per cycle | 144 cycles in all 12 runs; 1.5 | 144; 1.5 | 144; 1.5 |
+| Weighting slice | at most 9 register stages | 6 | 6 | 6 |
+| Utilization | 60% at the floorplan; routed reported | 60.8% at the floorplan, 64.74% routed | 61.1%, 65.50% | 52.3%, 55.75% |
+| Spare cells, reach | a group every 10 and 20 um of core; at most 14 and 25 um | 600 cells (24 by 3 and 12 by 2 groups), 79.4 um2; 13.18 and 23.46 um | 650 cells; 13.18 and 22.22 um | 750 cells; 13.39 and 22.27 um |
+| Cells | about 52,000 planned, reported | 42,827 placed, 600 of them spares; 38,204 synthesized | 43,703; 38,417 | 43,317; 38,295 |
+| Hold buffers | reported | 1,208 | 1,263 | 1,205 |
+| Wire | reported | 192,200 um | 213,834 um | 224,851 um (1.4) |
+| Power | reported, workload at TT | 71.5 mW | 90.8 mW | 90.4 mW |
+| Scan | 16 chains, stitched after the tree, spares in their clock's chains | 16 chains shifted in simulation; 5 spare flops on `clk_cfg` in chain 0 | 16; 3 on `clk_cfg` | 16; 5 on `clk_cfg` |
+| Pins | every signal pin as the compact's | 219 of 219 alike in name, layer, edge, height and size | | |
+| Metal-only change | rehearsal signs off with the frozen check, no cell added or moved | SIGNOFF PASS, 29 passed, frozen 10 of 10; no cell added, moved, removed or resized; 5 nets rerouted; the inverter pair costs 40.4 ps | SIGNOFF PASS; 44.4 ps | SIGNOFF PASS; 31.0 ps |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% (847 lines) and 100% (437 branches); 26 of 30, 19 of 20; the store's two survivors caught by its own testbench | 100%, 100%; 27 of 30, 19 of 20 | 100%, 100%; 27 of 30, 19 of 20 |
+| Own checks | proofs, scan, reset, SLVT, stages, slice, latency, spares, floorplan, pins, RTL comparison | 14 of 14, with the floorplan check by slots, the feed points, the pin check, the RTL comparison and the store's testbench | 11 of 11 | 9 of 9 |
+| DRC | sign-off's draw, and further draws over the macro columns and the corridor first | 143 of the 150 windows passed in at least one draw: sign-off's own draw in the release clone and 14 further seeds on the same layout in the working folder; 7 windows over the macro columns never drawn (r23) | all 162 windows in at least one draw | see r18 |
 
 ### Release 1.5, the derivative `fdeq_lane_compact`
 
@@ -272,6 +330,17 @@ pair on a data net, and then functional change 1.
 
 ## Status
 
+Release 1.6, from commit 37b4b9b (run r23): the derivative
+`fdeq_lane_sixmacro` ends in SIGNOFF PASS (28 passed) and `--release` SIGNOFF PASS (29 passed, record 17 of 17),
+inside the 247.32 x 51.03 um outline, with every own check passing (14 of 14)
+and every self-test failing its broken input as it must (17 of 17). Its rehearsal ends in SIGNOFF PASS under the frozen check, with no cell added or moved. In the same clean-checkout
+run both grades' bases, rehearsals and functional change 1 and the compact
+with its rehearsal rebuilt byte for byte against run r21, and each ended in
+SIGNOFF PASS. Sign-off's lock check is not applicable in the release clone,
+which has no locked limits' source folder beside it; it passed in the working
+checkout (run r22). No figure of the derivative misses its target, so no miss is listed;
+its three layouts and their causes are in run r22. DRC: 143 of the derivative's 150 windows passed sign-off's deck in at least one draw, the release clone's own and 14 further seeds on the same layout; the 7 windows that no draw reached lie over the macro columns and are listed in run r23.
+
 Release 1.5, from commit 39bdf43 (run r21): the derivative `fdeq_lane_compact`
 ends in SIGNOFF PASS (29 passed) and `--release` SIGNOFF PASS (30 passed, record 17 of 17), inside the 263.304 x
 51.03 um outline, with every own check passing (11 of 11). Its rehearsal
@@ -326,12 +395,19 @@ Open, and written down in the records:
   The drop map that `make maps` draws comes from the router's own
   analysis at default activity and follows sign-off's figure poorly (r20), so
   only sign-off's drop decides. A comment in
-  `flow/fdeq_lane_compact/setup.tcl` puts about 6,300 um2 of cells on about
+  `flow/fdeq_lane_compact/setup.tcl` put about 6,300 um2 of cells on about
   9,700 um2 of free rows at global placement, where the placer reported
-  5,149 um2 of cells on 7,993 um2 (r20, and the plan's placement density
-  section). The comment was left as released, since editing it would change
-  the stage's inputs and rebuild the layout; the density that it sets, 0.75,
-  stands on the placer's figures.
+  5,149 um2 of cells on 7,993 um2 (r20). Release 1.6 corrects it, and the
+  compact's layout rebuilt to the same bytes (r23).
+* The six-macro derivative: sign-off's draw of mutants left one mutant of
+  its coefficient store alive (the read enable of a macro stuck high), and
+  further draws a lost reset of `read_loaded`. Neither changes an output
+  port, so the fixed testbench cannot catch them; `make check-coef-unit
+  GRADE=sixmacro` tests the store alone and catches both, and sign-off's
+  count does not credit it (r22). The store's stop above N = 64 stops
+  synthesis and the four-state simulator, but the two-state build of the
+  testbench only warns (r22). The drop map of `make maps` follows sign-off
+  poorly here too, so only sign-off's drop decided the grid.
 * The rehearsals measured the cost of an `INVx2` pair only. A complex spare
   gate at the full reach is slower and unmeasured, so the ECO slack map takes
   the whole pair's cost for one gate (r17).
@@ -342,7 +418,10 @@ base; the derivative synthesizes it with the fixed configuration unit of
 to stage the I/Q matrix behind a commit register (design review DR-13, run
 r07). Release 1.4 changes the function by a patch in `eco/fix1/` that a later
 full build of a derivative takes into `rtl/`. The grades' outline has not
-changed since r06; the derivative's is its own, 4,876 sites long.
+changed since r06; each derivative's is its own, 4,876 sites long for the
+compact and 4,580 for the six-macro lane. The six-macro lane replaces one
+unit, the coefficient store, with `sixmacro/rtl/coef_store.v`, and `rtl/`
+stays as it is.
 
 ## Building and testing
 
@@ -354,24 +433,25 @@ names those tools; the rest of the repository reaches them through
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, for both grades: sign-off lock, design and bench checks (with coverage and mutants for the 1.125 GHz grade; the RTL is the same), the flow through global placement with its checks, equivalence of the placed netlist, the early sign-off run, the floorplan check and the spare inventory of the placement; for functional change 1, the patched sources against their patches, the fixed design's design and bench checks and the scope proof of each grade (its coverage, mutants and layout are left to `make signoff`); for the derivative, whose RTL and testbench are functional change 1's, its design description held to the change's (`design-reuse-check`), then its placement, equivalence, early sign-off, floorplan check and spare inventory (its sign-off, own checks and rehearsal are left to `make signoff GRADE=compact`) |
-| `GRADE=1250`, `GRADE=compact` | Added to any target below, builds and checks the 1.25 GHz grade in `build/fdeq_lane_1250/` with `signoff/fdeq_lane_1250.toml`, or the derivative in `build/fdeq_lane_compact/` with `signoff/fdeq_lane_compact.toml` |
+| `make ci` | The test command, for both grades: sign-off lock, design and bench checks (with coverage and mutants for the 1.125 GHz grade; the RTL is the same), the flow through global placement with its checks, equivalence of the placed netlist, the early sign-off run, the floorplan check and the spare inventory of the placement; for functional change 1, the patched sources against their patches, the fixed design's design and bench checks and the scope proof of each grade (its coverage, mutants and layout are left to `make signoff`); for the derivative, whose RTL and testbench are functional change 1's, its design description held to the change's (`design-reuse-check`), then its placement, equivalence, early sign-off, floorplan check and spare inventory (its sign-off, own checks and rehearsal are left to `make signoff GRADE=compact`); for the six-macro derivative, whose coefficient store is its own, its lock, design and bench checks, then its placement, equivalence, early sign-off, floorplan check, spare inventory and pin check with the self-tests of the last two (its sign-off with coverage and mutants, `check-rtl-compare`, `check-coef-unit`, its other own checks and its rehearsal are left to `make signoff GRADE=sixmacro`) |
+| `GRADE=1250`, `GRADE=compact`, `GRADE=sixmacro` | Added to any target below, builds and checks the 1.25 GHz grade in `build/fdeq_lane_1250/` with `signoff/fdeq_lane_1250.toml`, the compact derivative in `build/fdeq_lane_compact/` with `signoff/fdeq_lane_compact.toml`, or the six-macro derivative in `build/fdeq_lane_sixmacro/` with `signoff/fdeq_lane_sixmacro.toml` |
 | `make synth` | Synthesis into `build/fdeq_lane/synth/` |
 | `make final` | Floorplan, placement, cloning, clock tree, routing, ECO and final stage, with GDS and pictures |
-| `make handoff` | Release 1.4: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of functional change 1 in `build/fdeq_lane_fix1/handoff/`, with `base.txt` naming the 1.3 base; `make handoff-base` writes the 1.3 views into `build/fdeq_lane/handoff/`; with `GRADE=compact`, the derivative's own views in `build/fdeq_lane_compact/handoff/` |
+| `make handoff` | Release 1.4: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of functional change 1 in `build/fdeq_lane_fix1/handoff/`, with `base.txt` naming the 1.3 base; `make handoff-base` writes the 1.3 views into `build/fdeq_lane/handoff/`; with `GRADE=compact` or `GRADE=sixmacro`, the derivative's own views in its build folder's `handoff/` |
 | `make signoff` | The whole flow, the sign-off command and the project's own checks of the base, then the rehearsal of a metal-only change and, in the grades, functional change 1, each with its sign-off (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make fix1`, `make signoff-fix1`, `make check-own-fix1` | Functional change 1 from `eco/NAME.fix1.changes` on the final database into `build/NAME_fix1/`, its sign-off with the fixed design, and its own checks (`check-own-fix1-selftest` for their self-tests) |
 | `make fix1-sources`, `make fix1-synth`, `make fix1-scope`, `make fix1-bench-demos` | The patched RTL and testbench from their patches, the fixed RTL's synthesis, the scope proof of the base against the fixed netlist, and each testbench failing on the other RTL |
 | `make fix1-slack`, `make fix1-picture`, `make fix1-drc-windows`, `make checksums` | The changed D pins' slack before and after (`FIX_SLACK_SOURCE=signoff` on sign-off's parasitics), the close-up picture, the DRC windows of the change and the runs that drew them, and the checksums of the layouts |
-| `make check-own` | The project's own checks: proofs of the cloned and the final netlist, scan shift, four-state reset, SLVT share, stage balance, slice depth, latency, and the spare inventory and reach; for the derivative also the floorplan check and its feed points against its straps |
+| `make check-own` | The project's own checks: proofs of the cloned and the final netlist, scan shift, four-state reset, SLVT share, stage balance, slice depth, latency, and the spare inventory and reach; for the derivatives also the floorplan check and the feed points against their straps, and for the six-macro derivative the pin check against the compact's floorplan (`check-pins`), the comparison of every output port with the compact's RTL over the 12 testbench runs (`check-rtl-compare`) and the coefficient store's own testbench (`check-coef-unit`) |
 | `make maps` | Placement density, global route congestion and static drop estimate of a placed stage (`MAP_STAGE`, `2_place` by default), drawn by OpenROAD, with a summary by band in `build/NAME/maps/` |
-| `make supply-sources`, `make outline-figures` | The sign-off feed points of the level from its floorplan's M9 straps (`supply-sources-check` compares them), and the search of the level's path for the base's outline figures |
+| `make supply-sources`, `make outline-figures` | The sign-off feed points of the level from its floorplan's M9 straps (`supply-sources-check` compares them), and the search of the level's path for the base's outline figures, and for the six-macro derivative also the compact's |
 | `make report-crossings`, `make report-hold` | Crossing paths of each corner, and hold buffers by stage and endpoint class |
 | `make readings`, `make report-power`, `make report-straps` | After `make signoff`: scan links, each repair stage's hold estimate against sign-off, the east band's units, the power by group of cells, and the current of each M9 feed point |
 | `make grade-readings` | Setup readings of a layout at the grade's period (`READING_STAGE`, `READING_SPEF_DIR`, `READING_REPAIR=1` for the trials of LVT sizing and SLVT moves), and the leakage at SS |
 | `make drc-seeds` | After `make final`: sign-off's DRC with further seeds (`DRC_SEEDS`), and the windows each one checked; `scripts/drc_seed_windows.py` finds which windows a seed will draw |
 | `make metal`, `make signoff-metal` | A metal-only change from a change list in `eco/` (`CHANGE_LIST`, the grade's rehearsal by default) on the final database, into `build/NAME_metal/`, and its sign-off with the frozen check |
-| `make check-spares`, `make eco-map` | The spare inventory after each stage and the spare reach; the ECO slack map of both grades and the derivative after their sign-off runs |
+| `make check-spares`, `make eco-map` | The spare inventory after each stage and the spare reach; the ECO slack map of both grades and both derivatives after their sign-off runs |
+| `make synth-trials` | Synthesis at N = 32 and 128; for the six-macro derivative N = 128 must stop at elaboration |
 | `make sim` | The bench in the four-state simulator |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
@@ -388,10 +468,11 @@ changes.
 | `model/`, `tests/cases/` | The bit-exact reference model and the cases it generates |
 | `tb/` | The self-checking testbench and its runs |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | The stages (floorplan, power grid, placement with spare cells, cloning, clock tree, routing, ECO, final and metal-only change), their library, each level's settings folder (`flow/fdeq_lane/` for both grades, `flow/fdeq_lane_compact/` for the derivative), the maps, and the readings and hold reports of the final layout |
-| `scripts/` | The project's own checks: floorplan and scan targets, scan shift, four-state reset, SLVT share, stage balance, slice depth, latency and the spare inventory; the view summary, the power split, the ECO slack map, the route comparison of a change and the DRC seed tools |
+| `flow/` | The stages (floorplan, power grid, placement with spare cells, cloning, clock tree, routing, ECO, final and metal-only change), their library, each level's settings folder (`flow/fdeq_lane/` for both grades, `flow/fdeq_lane_compact/` and `flow/fdeq_lane_sixmacro/` for the derivatives), the maps, and the readings and hold reports of the final layout |
+| `scripts/` | The project's own checks: floorplan and scan targets by each level's macro slots, the pin check against the compact, scan shift, four-state reset, SLVT share, stage balance, slice depth, latency and the spare inventory; the view summary, the power split, the ECO slack map, the route comparison of a change and the DRC seed tools |
 | `eco/` | The change lists of metal-only changes (each grade's rehearsal and functional change 1), the broken lists of the self-tests, the RTL and testbench patches of functional change 1 with the files they give, and its make targets |
 | `signoff/` | The locked limits of each level, the sign-off configurations of each level, its rehearsal and, in the grades, functional change 1, their shared settings, the supply feed points generated from each outline's straps, and the lists of cloned registers that the clone stage writes |
-| `designs/` | The design descriptions of the 1.25 GHz grade, whose clocks differ from `design.json`'s, of functional change 1 in each grade, and of the derivative |
+| `designs/` | The design descriptions of the 1.25 GHz grade, whose clocks differ from `design.json`'s, of functional change 1 in each grade, and of both derivatives |
+| `sixmacro/` | The six-macro derivative's coefficient store (`rtl/`), its own testbench and the tracer of the port comparison (`tb/`), the comparison's script (`check/`) and their make targets |
 | `runs/` | The run table and a record of each run that decided something |
 | `tools/` | The tool layer |
