@@ -530,7 +530,8 @@ and r23 record their cover.
        steps. Its coverage, mutants and ``check-rtl-compare`` run in ``make
        signoff GRADE=sixmacro``.
      - The CI time of the release commit in run r23: 32 steps, 32 passed,
-       in 1,920 s with the release run beside it.
+       in 1,167 s alone on the machine (1,920 s with the release run
+       beside it).
    * - DR-39
      - The plan stood every macro against the south core edge, which the
        upper bank of a stacked pair cannot do. The floorplan check of every

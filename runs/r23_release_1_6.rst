@@ -361,9 +361,12 @@ release run and the further DRC draws ran beside it, and ended in 1,920 s
    ci: check-pins-selftest@sixmacro passed
    32 passed, 0 failed
 
-No CI run of this commit alone on the machine was made; run r21 measured
-771 s alone for the 23 steps that the derivative's nine now join, and the
-derivative's nine steps took 6.1 minutes of this run (16:07:03 to 16:13:06 by their logs' times).
+A second clean clone, of commit 67ff1c4 (after this record's first version;
+the commit after it adds only this paragraph and its figure elsewhere), ran
+``.ci/run`` with an empty HOME alone on the machine and gave the same 32
+steps, 32 passed and 0 failed, in 1,167 s (19.5 minutes). The derivative's
+nine steps took 3.97 minutes of it (18:26:29 to 18:30:26 by their logs'
+times), and 6.1 minutes of the first run under load.
 
 Its coverage, mutants, ``check-rtl-compare``, ``check-coef-unit``, the rest
 of its own checks and its rehearsal are left to ``make signoff

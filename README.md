@@ -339,7 +339,8 @@ with its rehearsal rebuilt byte for byte against run r21, and each ended in
 SIGNOFF PASS. Sign-off's lock check is not applicable in the release clone,
 which has no locked limits' source folder beside it; it passed in the working
 checkout (run r22). No figure of the derivative misses its target, so no miss is listed;
-its three layouts and their causes are in run r22. DRC: 143 of the derivative's 150 windows passed sign-off's deck in at least one draw, the release clone's own and 14 further seeds on the same layout; the 7 windows that no draw reached lie over the macro columns and are listed in run r23.
+its three layouts and their causes are in run r22. CI passes its 32 steps
+in 1,167 s (r23). DRC: 143 of the derivative's 150 windows passed sign-off's deck in at least one draw, the release clone's own and 14 further seeds on the same layout; the 7 windows that no draw reached lie over the macro columns and are listed in run r23.
 
 Release 1.5, from commit 39bdf43 (run r21): the derivative `fdeq_lane_compact`
 ends in SIGNOFF PASS (29 passed) and `--release` SIGNOFF PASS (30 passed, record 17 of 17), inside the 263.304 x
