@@ -189,6 +189,9 @@ the earliest clock in the model, that of the register files, which read
      - 977.8 and 800.0 ps
 
 Sign-off's slack check holds the real paths to their budgets in both grades.
+``scan_en`` has no budget: the functional constraints hold it at 0 and the
+scan shift constraints at 1, so it is constant in each mode, and no path from
+it is timed by the lane's sign-off.
 The port budgets are the same in ps for both grades, since they come from the
 column's wiring.
 
@@ -212,11 +215,11 @@ column's wiring.
      - ``clk_cfg``
      - 800 ps
      - 800 ps
-   * - ``rst_core_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``rst_core_n``, ``scan_in``, ``scan_out``
      - ``clk_core``
      - 445 ps
      - 355 ps
-   * - every port, scan shift mode
+   * - every port but ``scan_en``, scan shift mode
      - both
      - 2.5 ns
      - 2.5 ns

@@ -258,7 +258,8 @@ Let T be the cycle of the last accepted block start and d = cycle - T.
      - a valid beat without a start is an error, and no block is made bad
 
 The framing error counter adds one for each cycle that breaks one or more of
-these rules. It stops at 0xFFFF.
+these rules, at the ``clk_core`` edge that ends cycle n + 4 for a rule broken
+in port cycle n. It stops at 0xFFFF.
 
 A bad block is still transformed, and it updates the overlap store as received,
 with zeros for its missing samples. Only its output is suppressed. After an
@@ -394,10 +395,11 @@ are the staged matrix, which the output uses only after a MATRIX_COMMIT write
 N = 64. The counters are specified in the plan, the framing error counter
 above.
 
-A write to ID, or one to STATUS with bit 3 low, is answered OKAY and changes
-nothing. Every other address is an error, which includes any address whose two
-low bits are not zero and the coefficient addresses from 0x800 + 8N upward. A
-read of it returns 0 with SLVERR, and a write gets SLVERR and does nothing.
+A write with ``s_axi_wstrb`` = 0xF to ID, or to STATUS with bit 3 low, is
+answered OKAY and changes nothing. Every other address is an error, which
+includes any address whose two low bits are not zero and the coefficient
+addresses from 0x800 + 8N upward. A read of it returns 0 with SLVERR, and a
+write gets SLVERR and does nothing.
 Reads of SWAP, MATRIX_COMMIT and of the coefficient registers return 0 with
 OKAY.
 
@@ -499,7 +501,10 @@ When the core acts on a SWAP write, ``swap_target`` takes the named page.
 ``swap_pending`` becomes 1 if the named page differs from the active page, and
 0 otherwise. A pending swap is applied at the next block boundary of the
 weighting, or at the next ``clk_core`` edge if no block is in stage 1 or 2 of
-the weighting slice. ``active_page`` then takes the target and ``swap_pending``
+the weighting slice. A block is in stage 1 or 2 in cycles T + 69 to T + 101,
+where T is the cycle of its ``in_block_start`` beat at the port, so a swap
+that is still pending after the last block is applied at the edge that ends
+cycle T + 102. ``active_page`` then takes the target and ``swap_pending``
 returns to 0. A block's weighting reads take 32 cycles, so a swap stays pending
 for at most one block's reads, even if the stream stops.
 
@@ -508,12 +513,11 @@ no block is in the weighting, a STATUS read accepted after the response shows
 the new active page and ``swap_pending`` low.
 
 Every block is weighted with one page. A block's boundary is the
-``clk_core`` edge that ends cycle T + 69, where T is the cycle of its
-``in_block_start`` beat at the port (stage 1 of the weighting slice in the
-plan's latency table). The block uses the target of a pending swap, or else the
-active page, as they stand just before that edge, and a pending swap is applied
-at that edge. A SWAP write that the core acts on at the boundary edge or later
-leaves the block on its old page.
+``clk_core`` edge that ends cycle T + 69 (stage 1 of the weighting slice in
+the plan's latency table). The block uses the target of a pending swap, or
+else the active page, as they stand just before that edge, and a pending swap
+is applied at that edge. A SWAP write that the core acts on at the boundary
+edge or later leaves the block on its old page.
 
 After power-on the coefficient memories hold unknown values, and the active
 page is 0. You load page 1, write SWAP with page 1, and then load page 0 as the
@@ -571,8 +575,11 @@ delayed signal.
        ``out_valid`` low from cycle c + 3, where c is the first cycle in which
        ``rst_core_n`` is low, until the first good block accepted after the
        reset. Raises the core's reset flag, which sets STATUS.core_reset. Keeps
-       the macro contents and the configuration state, counters included. A
-       pending request completes with SLVERR and does not act.
+       the macro contents and the configuration state, counters included. The
+       counters take every event that reaches them up to the edge that ends
+       cycle c + 3, and no later event of a flushed block. SAT_MATRIX
+       therefore counts exactly the beats that left the port before cycle
+       c + 3. A pending request completes with SLVERR and does not act.
      - one ``clk_core`` cycle
    * - ``rst_cfg_n`` alone
      - Stops the AXI slave. All ready and valid outputs are low until the reset
@@ -610,9 +617,16 @@ cycle.
   are held until the core's reset has ended and the AXI side has cleared its
   reset flag, which takes a few ``clk_cfg`` cycles. The number of cycles is not
   part of the interface.
-* After ``rst_cfg_n``, ``s_axi_arready`` is high in the first cycle, and a
-  write presented in the first cycle is accepted at the end of the second
-  unless a hold applies.
+* The AXI side leaves reset at the first ``clk_cfg`` edge that samples
+  ``rst_cfg_n`` high. ``s_axi_arready`` is high in the cycle after that edge,
+  and a write presented in that cycle is accepted at the end of the next one
+  unless a hold applies. After a reset of both domains the first read of
+  STATUS returns 0x0000_0008 if ``rst_core_n`` was also low at the
+  ``clk_core`` edge before the last ``clk_cfg`` edge that sampled
+  ``rst_cfg_n`` low, as it is when both are held low together for a
+  ``clk_cfg`` cycle. Otherwise the AXI side sees the core's reset flag one
+  ``clk_cfg`` edge later, so a read accepted at the earliest edge returns
+  0x0000_0000 and later reads return 0x0000_0008.
 
 
 Requests that meet
@@ -675,8 +689,11 @@ Requests that meet
      - The counter stays at 0xFFFF until it is cleared.
    * - A write of 1 to STATUS.core_reset at an edge at which the AXI side sees
        the core's reset flag
-     - The bit stays set. It can be cleared only once the flag is down, so it
-       stays set while the core is in reset.
+     - The bit stays set. It can be cleared only once the flag is down. A
+       write of 1 accepted at the first ``clk_core`` edge of a core reset,
+       when that edge is a ``clk_cfg`` edge, clears the bit, and the next
+       ``clk_cfg`` edge sets it again. After that the bit stays set while the
+       core is in reset.
    * - A write that needs the core side, pending across a core reset
      - SLVERR, and the write has not acted.
    * - A core reset at the ``clk_core`` edge after the core acted on a write,
@@ -688,7 +705,12 @@ Requests that meet
 
 The core acts on a write at the ``clk_core`` edge between the write's
 acceptance and its response. A testbench that knows the acceptance edge can
-therefore predict the outcome of every case above that involves the core side.
+therefore predict the outcome of every case above that involves the core side,
+the counters' values included where it also knows the edge at which each
+event reaches its counter. The framing rules give that edge for the framing
+error counter. For the saturation counters the plan gives a range of edges
+for each block (Saturation counters), and the edge within it depends on the
+stage and the beat at which the clamp falls.
 
 
 Changes in release 1.4

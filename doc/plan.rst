@@ -125,8 +125,10 @@ transform must stay within 51 cycles.
 Number formats
 ==============
 
-A complex value is packed as ``{re, im}``, with the real part in the upper half,
-and each component is two's complement.
+On the data path between units a complex value is packed as ``{re, im}``,
+with the real part in the upper half. The coefficient registers and the
+coefficient macro words hold the real part in the lower field (see Memories
+and the interface's register fields). Each component is two's complement.
 
 .. list-table::
    :header-rows: 1
@@ -331,24 +333,50 @@ only, so data of idle cycles never counts. A counter stops at 0xFFFF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 55 25
+   :widths: 14 40 14 32
 
    * - Counter
      - Events counted
      - Count per cycle
+     - Edges that end cycle
    * - Forward
      - butterfly differences, trivial rotations and twiddles of the forward
        transform
      - 6 bits
+     - T + 34 to T + 86
    * - Weighting
      - the four output components Y of each cycle
      - 3 bits
+     - T + 75 to T + 106
    * - Inverse
      - twiddles, butterflies and trivial rotations of the inverse transform
      - 6 bits
+     - T + 77 to T + 148
    * - Matrix
      - the four output components of each beat
      - 3 bits
+     - T + 145 + t for beat t, one cycle after the beat leaves the port
+
+The last column gives the ``clk_core`` edges at which a block's events can
+reach the counter, where T is the cycle of its ``in_block_start`` beat at the
+port. The schedule fixes them. Each unit registers the count of a cycle's
+events: the weighting and the matrix in the cycle in which the results that
+carry them stand in their registers, the transforms one cycle later.
+``cfg_core`` registers the count once more, so an event reaches its counter at
+the edge that ends the cycle after the one in which the unit's count register
+holds it.
+
+* Forward: the results of the first twiddle stage stand in cycles T + 32 to
+  T + 63, and those of the last butterfly in T + 53 to T + 84. The two
+  butterfly ranks ahead of the first twiddle cannot clamp, because their
+  operands come from u = 8·x in [-1024, 1016].
+* Weighting: stage 6 holds the block in cycles T + 74 to T + 105.
+* Inverse: the results of the first butterfly stand in cycles T + 75 to
+  T + 106, and those of the last in T + 115 to T + 146. Every rank can clamp.
+* Matrix: beat t stands in the output registers in cycle T + 144 + t.
+
+Within a range, the edge of an event depends on the stage and the word in
+which the clamp falls.
 
 A bad block is transformed and weighted like a good one, so its forward,
 weighting and inverse events are counted. It never reaches the matrix, so it
