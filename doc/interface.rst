@@ -621,12 +621,10 @@ cycle.
   ``rst_cfg_n`` high. ``s_axi_arready`` is high in the cycle after that edge,
   and a write presented in that cycle is accepted at the end of the next one
   unless a hold applies. After a reset of both domains the first read of
-  STATUS returns 0x0000_0008 if ``rst_core_n`` was also low at the
-  ``clk_core`` edge before the last ``clk_cfg`` edge that sampled
-  ``rst_cfg_n`` low, as it is when both are held low together for a
-  ``clk_cfg`` cycle. Otherwise the AXI side sees the core's reset flag one
-  ``clk_cfg`` edge later, so a read accepted at the earliest edge returns
-  0x0000_0000 and later reads return 0x0000_0008.
+  STATUS returns 0x0000_0008, unless ``rst_core_n`` is first low at the last
+  ``clk_cfg`` edge that samples ``rst_cfg_n`` low. The core is then first in
+  reset at the edge at which the AXI side leaves reset, so a read accepted at
+  the earliest edge returns 0x0000_0000 and later reads return 0x0000_0008.
 
 
 Requests that meet
